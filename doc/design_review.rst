@@ -199,20 +199,23 @@ must pass the same review as the plan before the RTL changes.
    * - RT-1
      - blocks a requirement
      - Rows are rotated across the data macros, so each macro takes either half of the 256-bit write beat, and the
-       beat is selected from two line buffers of four beats each. The fill buffer's halves lie one in each channel
-       and the prefetch buffer in the south-east, so the whole write bus crosses the data field both ways over the
-       middle macros, where M6 is the only free horizontal layer. Global routing overflows in the band across the
-       data macros (x 80 to 200 um, y 20 to 60 um).
-     - Proposed, not yet reviewed or made. Either choose the victim way when the line gets its buffer and store
-       each beat half in the channel of the macro that it will be written to, so that no write data crosses the
-       field, or register the write beat once beside the macros and place both line buffers next to it. The first
-       keeps the write timing and moves the crossing to the 256-bit beat register at the mouths.
-     - global route of the next pass
+       beat is selected from two line buffers of four beats each. The fill buffer's halves lay one in each channel
+       but the prefetch buffer lay in the south-east, so its 1,024 bits crossed the data field to reach the beat
+       select, over the middle macros, where M6 is the only free horizontal layer. Global routing overflowed in
+       the band across the data macros (x 80 to 200 um, y 20 to 60 um).
+     - Floorplan change, no RTL change. Both line buffers are split by beat half, and each channel holds the half
+       of every beat of both buffers that arrives at its mouth, beside its write pins. The beat select of each
+       half then stays in its channel, and only the selected 128 bits cross to the other channel's two macros,
+       128 wires each way. The two proposals of run 03 (choosing the way at allocation, or one write register)
+       are dropped, because the first changes the replacement order that the reference model predicts and the
+       second leaves 1,024 flops with no room by the write pins.
+     - global route of run 06
    * - RT-2
      - costs margin
-     - The fence that keeps the arbiter and PC table together packs them above the placement density target, and
-       the PC table's 32 gated row clocks carry the clock's double-spacing rule down to the leaves. Global routing
-       overflows at the west edge (x 0 to 40 um, y 0 to 60 um).
-     - Flow change, not yet made: a larger fence at the target density, and the non-default rule on the clock
-       trunk only.
-     - global route of the next pass
+     - The fence that keeps the arbiter and PC table together packed them near the placement density target of
+       0.70, and the PC table's 32 gated row clocks carried the clock's double-spacing rule down to the leaves.
+       Global routing overflowed at the west edge (x 0 to 40 um, y 0 to 60 um).
+     - Flow change. The data field stands 5.5 um east of the centre, against the north-east buffer macros, which
+       widens the west region from 58 to 64 um. The placement target is 0.62 and the fences are sized at 0.50,
+       so the west fence holds its 16,079 cells at 55%. The non-default rule goes on the clock trunk only.
+     - global route of run 06

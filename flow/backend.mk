@@ -23,7 +23,6 @@ CLOCK_TREE_BUFFER := BUFx12f_ASAP7_75t_R
 MACRO_OFFSET_FF_PS := 50
 MACRO_OFFSET_STEP_PS := 15
 MACRO_DELAY_STAGES_MAX := 8
-CTS_SETUP_PASSES := 50
 HOLD_MARGIN_PS := 10
 HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 HOLD_BUFFER_PERCENT := 20
@@ -48,14 +47,14 @@ GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SEQ_LIB LOGIC_LIBS RVT_LIBS SLVT_LIBS MACRO_LIBS FLOW_SDC
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER REPAIR_DONT_USE SCAN_ENABLE_PORT
 export CLOCK_LAYER_BOTTOM CLOCK_ROOT_BUFFER CLOCK_TREE_BUFFER MACRO_OFFSET_FF_PS MACRO_OFFSET_STEP_PS MACRO_DELAY_STAGES_MAX
-export CTS_SETUP_PASSES HOLD_MARGIN_PS HOLD_DELAY_CELLS HOLD_BUFFER_PERCENT PORT_REGISTER_WINDOW_PS
+export HOLD_MARGIN_PS HOLD_DELAY_CELLS HOLD_BUFFER_PERCENT PORT_REGISTER_WINDOW_PS
 export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_END_ITERATION FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 export REPORT_DIR := $(REPORTS)
 
 BACKEND_STAGE_FILES := flow/corners.tcl flow/rc.tcl $(FLOW_SDC)
 CLOCK_REPORT_FILES := scripts/clock_report.tcl $(BACKEND_STAGE_FILES)
 
-.PHONY: cts route gds FORCE
+.PHONY: cts global-route route gds FORCE
 
 # Clock tree, repair and detailed placement
 cts: $(BUILD)/4_1_cts.odb $(REPORTS)/4_1_cts_clock_slow.txt $(REPORTS)/4_1_cts_clock_fast.txt
@@ -64,7 +63,7 @@ $(BUILD)/4_1_cts.stamp: $(PLACED_DB) FORCE
 	@mkdir -p $(REPORTS) $(LOGS)
 	@$(STAMP) $@ flow/cts.tcl $(BACKEND_STAGE_FILES) $(PLACED_DB) -- \
 	  $(CLOCK_LAYER_BOTTOM) $(CLOCK_ROOT_BUFFER) $(CLOCK_TREE_BUFFER) $(MACRO_OFFSET_FF_PS) $(MACRO_OFFSET_STEP_PS) \
-	  $(MACRO_DELAY_STAGES_MAX) $(CTS_SETUP_PASSES) $(HOLD_MARGIN_PS) $(HOLD_DELAY_CELLS) $(HOLD_BUFFER_PERCENT) $(REPAIR_DONT_USE)
+	  $(MACRO_DELAY_STAGES_MAX) $(HOLD_MARGIN_PS) $(HOLD_DELAY_CELLS) $(HOLD_BUFFER_PERCENT) $(REPAIR_DONT_USE)
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	INPUT_DB=$(PLACED_DB) OUTPUT_DB=$@ CLOCK_TREE_BUILT=0 $(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
@@ -74,19 +73,44 @@ $(REPORTS)/4_1_cts_clock_%.txt: $(BUILD)/4_1_cts.odb $(CLOCK_REPORT_FILES)
 	INPUT_DB=$< CORNERS=$* CLOCK_TREE_BUILT=1 CLOCK_REPORT=$@ \
 	  $(OPENROAD) -log $(LOGS)/4_1_cts_clock_$*.log scripts/clock_report.tcl
 
-# Global and detailed routing, fill, final database and DEF, parasitics
+# Global route, detailed route, then fill, final database, DEF, netlist
+# and parasitics, each stage with its own database
 route: $(BUILD)/6_final.odb $(REPORTS)/6_final_clock_slow.txt $(REPORTS)/6_final_clock_fast.txt
+global-route: $(BUILD)/5_1_global_route.odb
 
-$(BUILD)/5_route.stamp: $(BUILD)/4_1_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl $(BACKEND_STAGE_FILES) $< -- \
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYER_BOTTOM) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_CONGESTION_ITERATIONS) \
-	  $(ROUTE_END_ITERATION) $(FILL_CELLS) $(RCX_RULES)
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ flow/global_route.tcl $(BACKEND_STAGE_FILES) $< -- \
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYER_BOTTOM) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_CONGESTION_ITERATIONS)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.stamp
-	INPUT_DB=$(BUILD)/4_1_cts.odb OUTPUT_DIR=$(BUILD) CLOCK_TREE_BUILT=1 \
-	  $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
+	INPUT_DB=$(BUILD)/4_1_cts.odb OUTPUT_DB=$@ CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) -log $(LOGS)/5_1_global_route.log flow/global_route.tcl
 
-$(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+$(BUILD)/5_2_detail_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
+	@$(STAMP) $@ flow/detail_route.tcl $< -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYER_BOTTOM) $(ROUTE_END_ITERATION)
+
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_2_detail_route.stamp
+	INPUT_DB=$(BUILD)/5_1_global_route.odb OUTPUT_DB=$@ \
+	  $(OPENROAD) -log $(LOGS)/5_2_detail_route.log flow/detail_route.tcl
+
+# Timing ECO on the routed database, then fill and the final views
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_detail_route.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl $(BACKEND_STAGE_FILES) $< -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYER_BOTTOM) \
+	  $(ROUTE_LAYER_ADJUSTMENT) $(RCX_RULES) $(HOLD_MARGIN_PS) $(HOLD_DELAY_CELLS) $(HOLD_BUFFER_PERCENT) $(REPAIR_DONT_USE) \
+	  $(ROUTE_END_ITERATION)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
+	INPUT_DB=$(BUILD)/5_2_detail_route.odb OUTPUT_DB=$@ CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ flow/final.tcl flow/arbiter_loop.tcl $(BACKEND_STAGE_FILES) $< -- $(FILL_CELLS) $(RCX_RULES)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	INPUT_DB=$(BUILD)/5_3_eco.odb OUTPUT_DIR=$(BUILD) CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
 $(REPORTS)/6_final_clock_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CLOCK_REPORT_FILES)
 	INPUT_DB=$< SPEF=$(BUILD)/6_final.spef CORNERS=$* CLOCK_TREE_BUILT=1 CLOCK_REPORT=$@ \
@@ -101,3 +125,41 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(CELL_GDS)
 	@tail -4 $(LOGS)/6_gds.log
 
 FORCE:
+
+# Own checks on the final database and netlist
+# Each exits 1 on a miss and 2 when it could not run.
+.PHONY: final-checks scan-sim-final vt-share-final check-floorplan-final arbiter-loop arbiter-loop-bad signoff
+FINAL_CHECKS := scan-sim-final xprop vt-share-final check-floorplan-final arbiter-loop bus-plan
+
+scan-sim-final: $(BUILD)/6_final.v
+	python3 scripts/scan_shift_sim.py $< --work $(BUILD)/scan_sim
+
+vt-share-final: $(BUILD)/6_final.v
+	python3 scripts/vt_share.py $< --limit $(SLVT_LIMIT) --report $(REPORTS)/6_final_vt_share.txt
+
+check-floorplan-final: $(BUILD)/6_final.odb
+	$(OPENDB) scripts/check_floorplan.py $<
+
+arbiter-loop: $(BUILD)/6_final.odb
+	python3 scripts/check_arbiter_loop.py $(REPORTS)/6_final_arbiter_loop.txt
+
+arbiter-loop-bad:
+	python3 scripts/check_arbiter_loop.py tests/cases/arbiter_loop_bad.txt; test $$? -eq 1
+
+# Sign-off
+# The whole flow to GDS, every own check, then the sign-off command on the
+# same build. A failing check does not stop the others; the target fails
+# if any of them failed or sign-off did not end in PASS or OPEN.
+SIGNOFF_OUT ?= build/signoff/naartjie_ifu
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
+	@status=0; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/naartjie_ifu.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# A timing session on any database, for analysis: make sta SCRIPT=... INPUT_DB=... [CORNERS=slow]
+.PHONY: sta
+sta:
+	INPUT_DB=$(INPUT_DB) CLOCK_TREE_BUILT=1 $(OPENROAD) $(SCRIPT)

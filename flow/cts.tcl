@@ -159,10 +159,15 @@ set_dont_use [get_lib_cells [list $tree_buffer $::env(CLOCK_ROOT_BUFFER)]]
 estimate_parasitics -placement
 
 # Repair
-# Setup is repaired for a bounded number of passes only, while the RTL of
-# the arbiter loop is still changing. Hold is repaired at every corner.
+# Setup at SS with LVT logic, then SLVT on what still fails, then hold at
+# FF. The macros lead the registers by over 100 ps at SS, which their
+# address and write paths must absorb.
 repair_design
-repair_timing -setup -max_passes $::env(CTS_SETUP_PASSES) -repair_tns 0 -skip_last_gasp
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(REPAIR_DONT_USE)
+repair_timing -setup -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # The platform bars the HB delay cells with every other xp67 cell. They are
 # let in for hold alone, where one of them replaces several buffers.
@@ -188,7 +193,53 @@ foreach layer [$tech getLayers] {
   }
 }
 create_ndr -name clock_double_space -spacing $spacing
-assign_ndr -ndr clock_double_space -all_clocks
+
+# The rule goes on the trunk only: nets from the clock port through buffers
+# and inverters whose loads are all buffers, inverters or clock gates. The
+# gated subtrees and the leaf nets stay at single spacing. With the rule on
+# the PC table's 32 row subtrees, global routing overflowed in the west
+# corner (RT-2, runs 03 and 06).
+proc clock_cell {inst} {
+  regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]
+}
+proc clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+set trunk {}
+set leaves 0
+set pending [list $clock_odb_net]
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set all_clock_cells 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_gate $inst]} continue
+    if {[clock_cell $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    } else {
+      set all_clock_cells 0
+    }
+  }
+  if {$all_clock_cells} {
+    lappend trunk $net
+  } else {
+    incr leaves
+  }
+}
+foreach net $trunk {
+  assign_ndr -ndr clock_double_space -net [$net getName]
+}
+puts "clock_double_space on [llength $trunk] trunk nets; $leaves leaf nets and the gated subtrees keep single spacing"
 
 # Supplies of every placed cell
 global_connect

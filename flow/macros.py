@@ -58,7 +58,7 @@ def size(master_name):
 
 
 # Cache data macros
-# Two facing pairs centred on the south edge: D0 MY and D1 R0 across the
+# Two facing pairs on the south edge: D0 MY and D1 R0 across the
 # first channel, D2 MY and D3 R0 across the second, D1 and D2 back to back.
 data = macros_of("fakeram_256x128")
 tags = macros_of("fakeram_32x46")
@@ -66,9 +66,14 @@ buffers = macros_of("fakeregfile_64x64")
 assert len(data) == 4 and len(tags) == 4 and len(buffers) == 8, "expected 4 data, 4 tag and 8 buffer macros"
 data_width, data_height = size("fakeram_256x128")
 channel = um(os.environ["DATA_CHANNEL_UM"])
-field_width = 4 * data_width + 2 * channel + halo
-field_left = (core.xMin() + core.xMax() - field_width) // 2
-offsets = [0, data_width + channel, 2 * data_width + channel + halo, 3 * data_width + 2 * channel + halo]
+field_width = 4 * data_width + 2 * channel + halo + site_width
+# The field stands off centre, its east edge DATA_FIELD_EAST_UM from the
+# core's, which widens the west region that holds the arbiter and PC table.
+field_left = core.xMax() - um(os.environ["DATA_FIELD_EAST_UM"]) - field_width
+# The back-to-back gap gets one more site, since snapping each macro to the
+# site grid may take up to a site off it.
+gap = halo + site_width
+offsets = [0, data_width + channel, 2 * data_width + channel + gap, 3 * data_width + 2 * channel + gap]
 orients = ["MY", "R0", "MY", "R0"]
 data_boxes = [place(inst, field_left + offset, core.yMin(), orient)
               for inst, offset, orient in zip(data, offsets, orients)]

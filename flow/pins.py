@@ -116,9 +116,12 @@ channel_b = (data[2].xMax() + data[3].xMin()) // 2
 place(bus("l2fill_valid") + bus("l2fill_kind") + bus("l2fill_data", lambda bit: bit < 128), "south", channel_a)
 place(bus("l2fill_data", lambda bit: bit >= 128), "south", channel_b)
 
-# L2 request and credits, south-east beside the prefetch buffer
+# L2 request and credits, south-east beside the request queue
+# They sit between the data field and the feedthrough entry.
+data_east = max(box.xMax() for box in data)
+feedthrough_west = min(bterm.getBBox().xMin() for bterm in block.getBTerms() if bterm.getName().startswith("ccf_in"))
 place(bus("l2fill_credit") + bus("l2req_ready") + bus("l2req_valid") + bus("l2req_data"), "south",
-      (data[3].xMin() + data[3].xMax()) // 2)
+      (data_east + feedthrough_west) // 2)
 
 # Clock and reset, south centre
 place(bus("clk") + bus("rst_n"), "south", middle_x)

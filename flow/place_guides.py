@@ -112,32 +112,23 @@ for half, (left, right) in enumerate(channels):
         cells += members(r"u_fill/u_link/beat_(valid|kind)")
     fence(f"fill_beat{half}", cells, left, core.yMin(), right, core.yMin() + mouth_depth)
 
-# Fill buffer
-# Each channel holds the half of every beat that arrives at its mouth,
-# beside the write pins of its two macros, in a band centred in the channel.
+# Fill and prefetch buffers
+# Each channel holds the half of every beat of both line buffers that
+# arrives at its mouth, beside the write pins of its two macros, so that
+# each half's beat select stays in its channel and only the selected
+# 128 bits cross to the other channel (RT-1). The band is centred on the
+# write pins and grows to the channel's width before it grows in height.
 for half, (left, right) in enumerate(channels):
-    pattern = r"u_fill/g_buffer\[0\]\.g_beat\[\d\]\.beat_q\[(\d+)\]"
+    pattern = r"u_fill/g_buffer\[\d\]\.g_beat\[\d\]\.beat_q\[(\d+)\]"
     cells = [inst for inst in members(pattern)
              if int(re.match(pattern, name_of(inst)).group(1)) // 128 == half]
     write_pins = [pin_box(data[2 * half + side], "wd_in") for side in (0, 1)]
     bottom = min(box[1] for box in write_pins)
     top = max(box[3] for box in write_pins)
-    width = min(right - left, int(area_of(cells) / density / (top - bottom)))
-    centre = (left + right) // 2
-    fence(f"fill_buffer{half}", cells, centre - width // 2, bottom, centre + width // 2, top)
-
-# Prefetch buffer, request queue and credits
-# They sit east of the data field by the L2 request pins, starting at the
-# south edge; the link's beat register is placed at the mouths instead.
-link_cells = [inst for inst in members(r"u_fill/(g_buffer\[1\]\.|u_link/)")
-              if not re.match(r"u_fill/u_link/beat_", name_of(inst))]
-feedthrough_entry = min(bterm.getBBox().xMin() for bterm in block.getBTerms()
-                        if bterm.getName().startswith("ccf_in"))
-east_left = data_boxes[3].xMax() + halo + um(1)
-east_right = feedthrough_entry - um(4)
-fence("fill_link", link_cells, east_left, core.yMin(), east_right,
-      core.yMin() + sized(link_cells, east_right - east_left))
-
+    width = right - left
+    height = max(top - bottom, int(area_of(cells) / density / width))
+    middle = (bottom + top) // 2
+    fence(f"fill_buffer{half}", cells, left, middle - height // 2, right, middle + height // 2)
 
 # Feedthrough stages
 # Each stage is a block of columns right at its pins, bit order kept, so
@@ -204,5 +195,19 @@ for prefix, flop, edge in (("ccf_in", "stage1_q", "south"), ("ccf_out", "ccf_out
         pins.append(bterm)
         cells.append(found[0])
     place_stage(cells, pins, edge)
+
+
+# Fill link: request queue, configuration registers and credits
+# They talk to both mouths, the trackers and the arbiter, so they sit north
+# of the tag macros between the two channels, where every layer is free.
+# East of the field, all of that crossed the easternmost data macro on M6
+# alone (run 06).
+tags = macros_of("fakeram_32x46")
+link_cells = [inst for inst in members(r"u_fill/u_link/") if not re.match(r"u_fill/u_link/beat_", name_of(inst))]
+link_bottom = max(inst.getBBox().yMax() for inst in tags) + halo + um(1)
+link_top = core.yMax() - um(1)
+link_width = int(area_of(link_cells) / density / (link_top - link_bottom))
+link_centre = (channels[0][1] + channels[1][0]) // 2
+fence("fill_link", link_cells, link_centre - link_width // 2, link_bottom, link_centre + link_width // 2, link_top)
 
 odb.write_db(block.getDataBase(), os.environ["OUTPUT_DB"])

@@ -49,8 +49,13 @@ SITE := asap7sc7p5t
 # pairs face across a channel for the op registers, under a band at the
 # north edge for the request stations and the feedthrough's second stage.
 # Back-to-back macros stand one halo apart.
+# Each channel holds its half of both line buffers (1,024 flops) beside
+# the write pins (RT-1, run 03). The field stands as far east as the
+# north-east buffer macros allow, its east edge 55.6 um from the core's,
+# which widens the west region for the arbiter and PC table by 8 um (RT-2).
 MACRO_HALO_UM := 2
 DATA_CHANNEL_UM := 20
+DATA_FIELD_EAST_UM := 55.6
 MOUTH_DEPTH_UM := 12
 BUFFER_CHANNEL_UM := 9
 BUFFER_PAIR_GAP_UM := 2
@@ -79,12 +84,11 @@ MIN_CLOCK_ROUTING_LAYER := M4
 # Placement
 # Fences guide global placement. Each holds its cells, padded as the placer
 # pads them, at GUIDE_DENSITY, and the placer inflates cells by their pins
-# by about 15% more. At a target of 0.62 the arbiter, PC table and redirect
-# station did not fit west of the data field under the buffer macros. Their
-# fence is now the whole space there, and the placer raises its target
-# from 0.70 to 0.71 (GPL-0302, a warning).
-PLACE_DENSITY := 0.70
-GUIDE_DENSITY := 0.58
+# by about 15% more. Run 03 overflowed in global routing where the fences
+# packed cells near the placer's old target of 0.70, with the core at 52%,
+# so the target is now 0.62 and the fences are sized at 0.50.
+PLACE_DENSITY := 0.62
+GUIDE_DENSITY := 0.50
 CELL_PAD_SITES := 1
 SCAN_CHAINS := 8
 SCAN_ENABLE_PORT := scan_en

@@ -62,17 +62,26 @@ module ifu_icache (
 
   // Victim way per set
   logic [1:0] victim_q [32];
-  logic [4:0] fill_set;
-  logic [1:0] victim;
 
-  assign fill_set = fw_line[4:0];
-  assign victim = victim_q[fill_set];
+  // Write set, tag and victim, registered a cycle ahead
+  // fw_line holds from W0 to W4 and a set's victim moves only at the end of
+  // W4, so the values registered in W0 to W3 serve the writes of W1 to W4.
+  // This keeps the tracker and victim lookups off the macro write pins.
+  logic [4:0]  write_set_q;
+  logic [35:0] write_tag_q;
+  logic [1:0]  write_victim_q;
+
+  always_ff @(posedge clk) begin
+    write_set_q <= fw_line[4:0];
+    write_tag_q <= fw_line[40:5];
+    write_victim_q <= victim_q[fw_line[4:0]];
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
       if (!rst_n_q) begin
         victim_q[s] <= 2'd0;
-      end else if (fw_last && fill_set == 5'(s)) begin
+      end else if (fw_last && write_set_q == 5'(s)) begin
         victim_q[s] <= victim_q[s] + 2'd1;
       end
     end
@@ -88,7 +97,7 @@ module ifu_icache (
   for (genvar m = 0; m < 4; m++) begin : g_bank
     localparam logic [1:0] BANK = 2'(m);
 
-    logic [1:0]   row_low;
+    logic [1:0]   row_low_q;
     logic         data_we;
     logic [7:0]   data_addr;
     logic [127:0] data_wdata;
@@ -97,14 +106,17 @@ module ifu_icache (
     logic [45:0]  tag_wdata;
 
     // Row of the victim way that this macro holds, modulo 4
-    assign row_low = BANK - victim;
-    assign data_we = fw_write && row_low[1] == fw_beat[0];
-    assign data_addr = fw_write ? {fill_set, fw_beat, row_low[0]} : fetch_pc[11:4];
-    assign data_wdata = row_low[0] ? fw_data[255:128] : fw_data[127:0];
+    always_ff @(posedge clk) begin
+      row_low_q <= BANK - victim_q[fw_line[4:0]];
+    end
 
-    assign tag_we = tag_clear || (fw_last && victim == BANK);
-    assign tag_addr = tag_clear ? clear_set_q : fw_last ? fill_set : fetch_pc[11:7];
-    assign tag_wdata = tag_clear ? 46'd0 : {9'd0, 1'b1, fw_line[40:5]};
+    assign data_we = fw_write && row_low_q[1] == fw_beat[0];
+    assign data_addr = fw_write ? {write_set_q, fw_beat, row_low_q[0]} : fetch_pc[11:4];
+    assign data_wdata = row_low_q[0] ? fw_data[255:128] : fw_data[127:0];
+
+    assign tag_we = tag_clear || (fw_last && write_victim_q == BANK);
+    assign tag_addr = tag_clear ? clear_set_q : fw_last ? write_set_q : fetch_pc[11:7];
+    assign tag_wdata = tag_clear ? 46'd0 : {9'd0, 1'b1, write_tag_q};
 
     ifu_sram_data u_data (
       .clk   (clk),

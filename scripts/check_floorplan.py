@@ -106,7 +106,8 @@ if len(data) == 4:
     check(orients == ["MY", "R0", "MY", "R0"], f"data macros west to east {' '.join(orients)} (MY R0 MY R0)")
     check(all(inst.getBBox().yMin() - core.yMin() < 1 * dbu for inst in data), "data macros on the south edge")
     middle = (min(i.getBBox().xMin() for i in data) + max(i.getBBox().xMax() for i in data)) / 2
-    check(abs(middle - (die.xMin() + die.xMax()) / 2) < 5 * dbu, "data field centred east-west")
+    offset = (middle - (die.xMin() + die.xMax()) / 2) / dbu
+    check(0 <= offset <= 6, f"data field {offset:.1f} um east of the centre (0 to 6)")
     for left, right in ((data[0], data[1]), (data[2], data[3])):
         channel = (right.getBBox().xMin() - left.getBBox().xMax()) / dbu
         check(15 <= channel <= 25, f"data channel {channel:.1f} um (about 20)")

@@ -3,10 +3,14 @@ include = "signoff/naartjie_ifu.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder of the run to judge: signoff run ... -D build=build/run06
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
