@@ -83,7 +83,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 floorplan: $(BUILD)/2_5_scan_swap.odb
 
 $(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/load.tcl $(FLOW_SDC) $< -- \
+	@$(STAMP) $@ flow/floorplan.tcl flow/load.tcl $(FLOW_SDC_FILES) $< -- \
 	  $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM) $(CORE_MARGIN_UM) $(TARGET_UTILIZATION) $(MACRO_AREA_UM2) $(SITE)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
@@ -104,7 +104,7 @@ $(BUILD)/2_3_pins.odb: $(BUILD)/2_3_pins.stamp
 	INPUT_DB=$(BUILD)/2_2_macros.odb OUTPUT_DB=$@ $(OPENDB) flow/pins.py > $(LOGS)/2_3_pins.log
 
 $(BUILD)/2_4_pdn.stamp: $(BUILD)/2_3_pins.odb FORCE
-	@$(STAMP) $@ flow/pdn.tcl flow/load.tcl $(FLOW_SDC) $< -- $(TAP_CELL) $(TAP_DISTANCE_UM) $(ROW_MIN_WIDTH_UM) $(M5_STRAP_PITCH_UM) $(MACRO_NAMES)
+	@$(STAMP) $@ flow/pdn.tcl flow/load.tcl $(FLOW_SDC_FILES) $< -- $(TAP_CELL) $(TAP_DISTANCE_UM) $(ROW_MIN_WIDTH_UM) $(M5_STRAP_PITCH_UM) $(MACRO_NAMES)
 
 $(BUILD)/2_4_pdn.odb: $(BUILD)/2_4_pdn.stamp
 	INPUT_DB=$(BUILD)/2_3_pins.odb OUTPUT_DB=$@ $(OPENROAD) -log $(LOGS)/2_4_pdn.log flow/pdn.tcl
@@ -127,7 +127,7 @@ $(BUILD)/2_6_guides.odb: $(BUILD)/2_6_guides.stamp
 	@cat $(LOGS)/2_6_guides.log
 
 $(BUILD)/3_1_global_place.stamp: $(BUILD)/2_6_guides.odb FORCE
-	@$(STAMP) $@ flow/global_place.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC) $< -- \
+	@$(STAMP) $@ flow/global_place.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC_FILES) $< -- \
 	  $(PLACE_DENSITY) $(CELL_PAD_SITES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(REPAIR_DONT_USE)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
@@ -141,7 +141,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.stamp
 	@cat $(LOGS)/3_2_scan_stitch.log
 
 $(BUILD)/3_3_detail_place.stamp: $(BUILD)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ flow/detail_place.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC) $< -- \
+	@$(STAMP) $@ flow/detail_place.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC_FILES) $< -- \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(REPAIR_DONT_USE)
 
 $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.stamp
@@ -149,7 +149,7 @@ $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.stamp
 
 # Setup repair at SS
 $(BUILD)/3_4_repair_timing.stamp: $(BUILD)/3_3_detail_place.odb FORCE
-	@$(STAMP) $@ flow/repair_timing.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC) $< -- \
+	@$(STAMP) $@ flow/repair_timing.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC_FILES) $< -- \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(REPAIR_DONT_USE)
 
 $(REPAIRED): $(BUILD)/3_4_repair_timing.stamp
@@ -162,7 +162,7 @@ $(PLACED): $(REPAIRED)
 report: $(REPORTS)/3_4_repair_timing_timing.txt
 
 $(BUILD)/3_4_report.stamp: $(REPAIRED) FORCE
-	@$(STAMP) $@ flow/report.tcl flow/arbiter_loop.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC) $< --
+	@$(STAMP) $@ flow/report.tcl flow/arbiter_loop.tcl flow/load.tcl flow/rc.tcl $(FLOW_SDC_FILES) $< --
 
 $(REPORTS)/3_4_repair_timing_timing.txt: $(BUILD)/3_4_report.stamp
 	INPUT_DB=$(REPAIRED) STAGE=3_4_repair_timing $(OPENROAD) -log $(LOGS)/3_4_report.log flow/report.tcl
@@ -195,3 +195,16 @@ FORCE:
 
 # Clock tree, routing and GDS
 include flow/backend.mk
+
+# Hand-off views: LEF abstract, pin order and a timing model at each corner
+include flow/views.mk
+
+# IR feed points: the core's bumps over the block's M9 straps
+.PHONY: power-sources power-sources-bad
+power-sources: $(BUILD)/2_4_pdn.odb scripts/power_sources.py
+	INPUT_DB=$(BUILD)/2_4_pdn.odb $(OPENDB) scripts/power_sources.py --out signoff/naartjie_ifu.power.toml
+
+# The feed points must fail on their bad case
+power-sources-bad: $(BUILD)/2_4_pdn.odb
+	INPUT_DB=$(BUILD)/2_4_pdn.odb $(OPENDB) scripts/power_sources.py --bumps tests/cases/power_bumps_sparse.toml \
+	  --out $(BUILD)/power_sources_bad.toml; test $$? -eq 1

@@ -60,21 +60,13 @@ set_output_delay {*}$outside -max 500 [get_ports ccf_out*]
 set_output_delay {*}$outside -min 0 [get_ports ccf_out*]
 
 # Reset and scan
-# scan_en is left free here, so that the flow times and repairs the shift
-# paths; mode func holds it at 0 in its own file.
+# Mode func holds scan_en at 0 in its own file, and the flow's file gives it
+# a shift cycle.
 set control_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 625 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 625 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
-# scan_en changes only while the clock runs at the 100 MHz shift rate, and
-# mode func holds it at 0, so its setup here gets the eight core cycles of
-# one shift cycle while its hold stays at the same edge. Mode shift times
-# these paths at their own period. Without this, repair after the tree
-# chased 4,950 scan enable and clock gate test enable endpoints (run 05).
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
 
 # Arbiter loop
 # The loop from the arbiter state and the PC table to the arbiter state and

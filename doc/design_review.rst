@@ -73,7 +73,8 @@ First review
      - minor
      - A macro clock branch specified at SS shrinks at FF and leaves hold to buffers.
      - The offset is specified at FF, at least 50 ps, and the branch is built by hand.
-     - not run yet (needs the clock tree)
+     - clock reports of run 09: the macros lead the register mean by 62.1 ps (buffer macros), 64.9 ps (data) and
+       64.2 ps (tags) at FF, and 98 to 110 ps at SS. Hold at FF was met after the tree with 2,587 buffers
    * - DR-11
      - costs margin
      - Buffer macros in R0 or MY put their pins far from the op registers.
@@ -83,8 +84,9 @@ First review
      - minor
      - The channels held more flops than they have room for.
      - The fill buffer stands by the write pins, only the beat register at the mouth.
-     - fences in run 02 hold the beat register in the mouths and the fill buffer over the write pins; channel
-       congestion needs global routing and is not run yet
+     - fences hold the beat register in the mouths and both line buffers over the write pins (runs 06 to 09).
+       Global routing of run 09 ends with no overflow and detailed routing with no violation; the channels carry
+       no overflow on the first pass once the prefetch buffer stands in them (run 08)
    * - DR-13
      - minor
      - A fetch selected just before a fill write read a macro on the edge of the write.

@@ -7,5 +7,6 @@ Naartjie-IFU
    spec
    interface
    integration
+   bus_plan
    design_review
    models

@@ -9,6 +9,7 @@ BUILD ?= build/flow
 REPORTS ?= $(BUILD)/reports
 LOGS ?= $(BUILD)/logs
 PLACED_DB ?= $(BUILD)/3_place.odb
+CTS_DB ?= $(BUILD)/4_1_cts.odb
 STAMP ?= python3 flow/stamp.py
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -30,12 +31,17 @@ PORT_REGISTER_WINDOW_PS := 30
 
 # Routing
 # Global-route capacity reduction on each signal layer, its rip-up
-# iterations, and the detailed router's last iteration.
-ROUTE_LAYER_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2
+# iterations, and the detailed router's last iteration. M6 is the only
+# horizontal layer over the macros, where run 08 kept its last overflow
+# (165, beside the tag macros), while M6 carried 30% of its capacity.
+ROUTE_LAYER_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.1 M7 0.2
 ROUTE_CONGESTION_ITERATIONS := 30
 ROUTE_END_ITERATION := 64
-FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill comes in each Vt's implant, since the placer fills a gap only with
+# cells of its neighbours' implant (DPL-0050 with RVT fill alone).
+FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
+  DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) \
+  DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # GDS
@@ -51,7 +57,7 @@ export HOLD_MARGIN_PS HOLD_DELAY_CELLS HOLD_BUFFER_PERCENT PORT_REGISTER_WINDOW_
 export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_END_ITERATION FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 export REPORT_DIR := $(REPORTS)
 
-BACKEND_STAGE_FILES := flow/corners.tcl flow/rc.tcl $(FLOW_SDC)
+BACKEND_STAGE_FILES := flow/corners.tcl flow/rc.tcl $(FLOW_SDC_FILES)
 CLOCK_REPORT_FILES := scripts/clock_report.tcl $(BACKEND_STAGE_FILES)
 
 .PHONY: cts global-route route gds FORCE
@@ -78,12 +84,13 @@ $(REPORTS)/4_1_cts_clock_%.txt: $(BUILD)/4_1_cts.odb $(CLOCK_REPORT_FILES)
 route: $(BUILD)/6_final.odb $(REPORTS)/6_final_clock_slow.txt $(REPORTS)/6_final_clock_fast.txt
 global-route: $(BUILD)/5_1_global_route.odb
 
-$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_1_cts.odb FORCE
+$(BUILD)/5_1_global_route.stamp: $(CTS_DB) FORCE
+	@mkdir -p $(REPORTS) $(LOGS)
 	@$(STAMP) $@ flow/global_route.tcl $(BACKEND_STAGE_FILES) $< -- \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYER_BOTTOM) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_CONGESTION_ITERATIONS)
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
-	INPUT_DB=$(BUILD)/4_1_cts.odb OUTPUT_DB=$@ CLOCK_TREE_BUILT=1 \
+	INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) -log $(LOGS)/5_1_global_route.log flow/global_route.tcl
 
 $(BUILD)/5_2_detail_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
@@ -97,7 +104,7 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_2_detail_route.stamp
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_detail_route.odb FORCE
 	@$(STAMP) $@ flow/eco.tcl $(BACKEND_STAGE_FILES) $< -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYER_BOTTOM) \
 	  $(ROUTE_LAYER_ADJUSTMENT) $(RCX_RULES) $(HOLD_MARGIN_PS) $(HOLD_DELAY_CELLS) $(HOLD_BUFFER_PERCENT) $(REPAIR_DONT_USE) \
-	  $(ROUTE_END_ITERATION)
+	  $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_END_ITERATION)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	INPUT_DB=$(BUILD)/5_2_detail_route.odb OUTPUT_DB=$@ CLOCK_TREE_BUILT=1 \
@@ -125,6 +132,20 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(CELL_GDS)
 	@tail -4 $(LOGS)/6_gds.log
 
 FORCE:
+
+# Bus plan table from the final database, held against the written plan
+.PHONY: bus-plan bus-plan-bad
+bus-plan: $(REPORTS)/bus_plan.tsv
+	python3 scripts/check_bus_plan.py $< doc/bus_plan.rst
+
+$(REPORTS)/bus_plan.tsv: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/bus_plan.tcl $(BACKEND_STAGE_FILES)
+	INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNERS=slow CLOCK_TREE_BUILT=1 BUS_PLAN_REPORT=$@ \
+	  $(OPENROAD) -log $(LOGS)/bus_plan.log scripts/bus_plan.tcl
+
+# The check must fail both bad cases with exit status 1
+bus-plan-bad:
+	python3 scripts/check_bus_plan.py tests/cases/bus_plan_bad.tsv doc/bus_plan.rst; test $$? -eq 1
+	python3 scripts/check_bus_plan.py tests/cases/bus_plan_unrouted.tsv doc/bus_plan.rst; test $$? -eq 1
 
 # Own checks on the final database and netlist
 # Each exits 1 on a miss and 2 when it could not run.

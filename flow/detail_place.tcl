@@ -4,6 +4,11 @@ source flow/load.tcl
 source flow/rc.tcl
 global_connect
 
+# Port buffers
+# Every port that switches gets its own buffer, which also gives hold repair
+# a cell to work behind on input paths. The clock port is left out.
+buffer_ports -inputs -outputs
+
 # Repair
 estimate_parasitics -placement
 repair_design

@@ -5,6 +5,5 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_LAYER_BOTTOM)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(REPORT_DIR)
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze [file rootname $::env(OUTPUT_DB)]_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 write_db $::env(OUTPUT_DB)

@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
 # Setup first with LVT, then SLVT on what still fails, then hold at FF
 # with the delay cells let in. The scan enable stays free, so that shift
 # paths keep their hold.
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -43,7 +42,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::e
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 # Legalize the new and resized cells only
-# Every other cell is locked, so that its wires stay as routed.
+# Every other cell is locked, so that only new and resized cells move.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -62,25 +61,21 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO changed or added [llength $changed] cells"
 
-# Reroute the nets of the changed cells
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
+# Route again
+# An incremental detailed route over the old wires gave 1.6 million
+# violations in its first pass (run 08), so every signal wire is taken off
+# and the block is routed afresh from a new global route.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO reroutes [dict size $nets] nets"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+puts "ECO reroutes all $rerouted routed nets"
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $reports/5_3_eco_congestion.rpt
 global_connect
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 write_db $::env(OUTPUT_DB)

@@ -5,6 +5,19 @@ source flow/rc.tcl
 set out $::env(OUTPUT_DIR)
 set reports $::env(REPORT_DIR)
 
+# Nets named like an instance
+# Verilog can't declare both, and the macro clock branch's buffers share
+# their names with their output nets, so those nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that share a name with an instance"
+
 # Fill
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

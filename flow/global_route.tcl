@@ -6,6 +6,48 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_LAYER_BOTTOM)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(REPORT_DIR)
 
+# Clock trunk nets that span a macro lose their double spacing. Over a
+# macro M6 is the only horizontal layer and its straps leave single free
+# tracks in places, so the rule can't be met there, and the router spent
+# its iterations on such edges (run 08, usage 200 on capacity 1).
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set kept 0
+set dropped {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set spans 0
+  foreach macro $macros {
+    if {$x1 < [$macro xMax] && [$macro xMin] < $x2 && $y1 < [$macro yMax] && [$macro yMin] < $y2} {
+      set spans 1
+      break
+    }
+  }
+  if {$spans} {
+    $net setNonDefaultRule NULL
+    lappend dropped [$net getName]
+  } else {
+    incr kept
+  }
+}
+puts "clock_double_space kept on $kept trunk nets, taken off [llength $dropped] that span a macro: $dropped"
+
 # An overflow stops the stage here, so that detailed routing never starts
 # on an overflowing design. The iterations are bounded because the router
 # keeps going for an hour on a map that does not clear.

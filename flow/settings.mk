@@ -101,4 +101,5 @@ REPAIR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 SLVT_LIMIT := 0.25
 
 # Flow SDC: mode func with scan_en left free
-FLOW_SDC := constraints/naartjie_ifu.sdc
+FLOW_SDC := constraints/flow.sdc
+FLOW_SDC_FILES := constraints/flow.sdc constraints/naartjie_ifu.sdc

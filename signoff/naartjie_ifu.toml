@@ -1,5 +1,5 @@
 # Naartjie-IFU sign-off, one flat level.
-include = "signoff/naartjie_ifu.limits.toml"
+include = ["signoff/naartjie_ifu.limits.toml", "signoff/naartjie_ifu.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -37,3 +37,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL has the ports with the outputs tied low"
+
+# Request words leave bits 61:48 zero in every kind.
+[[allow]]
+what = "constant_output"
+names = ["l2req_data[48]", "l2req_data[49]", "l2req_data[50]", "l2req_data[51]", "l2req_data[52]", "l2req_data[53]", "l2req_data[54]", "l2req_data[55]", "l2req_data[56]", "l2req_data[57]", "l2req_data[58]", "l2req_data[59]", "l2req_data[60]", "l2req_data[61]"]
+reason = "bits 61:48 of an L2 request word are zero in every kind of word (interface, L2 request link)"
+
+# Instructions are 8 bytes long.
+[[allow]]
+what = "unread_input"
+names = ["redir_pc[0]", "redir_pc[1]", "redir_pc[2]"]
+reason = "instructions are 8 bytes long, so bits 2:0 of a redirect PC are ignored (interface, conventions)"

@@ -1,0 +1,205 @@
+Bus plan
+========
+
+Four buses carry most of the block's long wires. The redirect runs from the west pins to the PC table, the fill
+from the L2 pins on the south edge into the data macros, the op bus from the decoders through the buffer macros to
+the scheduler pins on the north edge, and the constant-cache feedthrough straight across the die from the south
+edge to the north edge. For each bus we plan its stations (the registers along it), its layers and its repeaters,
+and the tables below name the nets that belong to it.
+
+The routed bus plan is a table made from the final database by ``scripts/bus_plan.tcl`` (``make bus-plan``). It
+gives each bus's stations, repeaters, routed length by layer and worst setup slack, and
+``scripts/check_bus_plan.py`` holds it against the rules in the last row of each bus's table.
+
+Redirect
+--------
+
+The branch unit's redirect arrives at the west pins with 65% of the cycle gone, so it is registered in the station
+right at the pins. The PC table lies within about 60 um to the east and takes the station's PC and one-hot warp in
+R1. Bits 2:0 of ``redir_pc`` are not used, so 51 of the 54 bits have wires past their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - plan
+   * - bits
+     - 54 (``redir_valid``, ``redir_warp[4:0]``, ``redir_pc[47:0]``)
+   * - from
+     - ports ``redir_*`` on the west edge
+   * - stations
+     - 1, the station registers ``u_redirect/st_*``, of which ``st_pc`` and ``st_vec`` lead to the PC table
+   * - to
+     - registers of the PC table, ``u_pc/*`` (``g_row[w].row_q``, ``fetch_pc``)
+   * - logic on the way
+     - up to 6 cells in ``u_redirect`` and ``u_pc`` between two stations (warp decode, row write select, PC mux)
+   * - layers
+     - M4 to M6
+   * - repeaters
+     - buffers, inverters and hold cells from timing and hold repair, in any number
+   * - checked
+     - station count
+
+Fill
+----
+
+A line comes in as four beats of 256 bits on the south edge, ``l2fill_data[127:0]`` under the first data channel
+and ``l2fill_data[255:128]`` under the second. The beat register (``u_fill/u_link/beat_data``) stands at the
+channel mouths just above the pins and is the bus's only station. Each of its bits fans out to the eight beat
+registers of the fill and prefetch buffers (``u_fill/g_buffer[b].g_beat[k].beat_q``) beside the write pins in the
+channels, and a line goes from there into the data macros in four write cycles. The line buffers hold the data
+until it is written rather than stage it, so they are storage on the bus and not stations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - plan
+   * - bits
+     - 256 (``l2fill_data[255:0]``)
+   * - from
+     - ports ``l2fill_data[*]`` on the south edge
+   * - stations
+     - 1, the beat register ``u_fill/u_link/beat_data[*]``
+   * - storage
+     - the fill and prefetch buffers, ``u_fill/g_buffer[*].g_beat[*].beat_q[*]``
+   * - to
+     - the write data pins of the data macros, ``u_icache/g_bank[m].u_data/u_macro`` pins ``wd_in[*]``
+   * - logic on the way
+     - up to 6 cells in ``u_fill`` and ``u_icache`` between two stations (beat and buffer select, macro half select)
+   * - layers
+     - M5 to M7
+   * - repeaters
+     - buffers, inverters and hold cells from timing and hold repair, in any number
+   * - checked
+     - station count, and the share on the planned layers (at least 80% of routed length)
+
+Op bus
+------
+
+The two decoded ops leave the decoded-op registers (``u_decode/op0`` and ``op1``, 2 x 64 bits) north of the tag
+macros and are written into the buffer macros of all four schedulers. Each buffer macro's read data goes to its
+slice's op register by the north pins (``u_ibuf/u_slice[s]/sched_op``, 4 x 64 bits), which drives ``sched{s}_op``.
+The decoded-op registers are the bus's first station and the op registers its second. The buffer macros are
+storage, and a written bit is followed out at the read data bit of the same index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - plan
+   * - bits
+     - 2 x 64 from the decoders, 4 x 64 to the scheduler ports
+   * - from
+     - the decoded-op registers ``u_decode/op0[*]`` and ``u_decode/op1[*]``
+   * - stations
+     - 2, the decoded-op registers and the op registers ``u_ibuf/u_slice[s]/sched_op[*]``
+   * - storage
+     - the buffer macros ``u_ibuf/u_slice[s]/u_even/u_macro`` and ``u_odd/u_macro`` (``wdata_in`` to ``rdata_out``)
+   * - to
+     - ports ``sched{s}_op[*]`` on the north edge
+   * - logic on the way
+     - up to 6 cells in ``u_decode`` and ``u_ibuf`` between two stations (even and odd write select, read select)
+   * - layers
+     - M5 to M7
+   * - repeaters
+     - buffers, inverters and hold cells from timing and hold repair, in any number
+   * - checked
+     - station count, and the share on the planned layers (at least 80% of routed length)
+
+Feedthrough
+-----------
+
+The constant-cache fill of the neighbouring core enters on the south edge east of the L2 pins and leaves on the north
+edge straight above, between the pins of schedulers 2 and 3. Stage 1 sits by the entry pins and stage 2 by the exit
+pins, and the 129 bits cross the macro field between them. Synthesis names the stage 2 registers after the port
+they drive (``u_ccf/ccf_out``). No logic may stand between the stages, only repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - plan
+   * - bits
+     - 129 (``ccf_in[128:0]`` to ``ccf_out[128:0]``)
+   * - from
+     - ports ``ccf_in[*]`` on the south edge
+   * - stations
+     - 2, stage 1 ``u_ccf/stage1_q[*]`` and stage 2 ``u_ccf/ccf_out[*]``
+   * - to
+     - ports ``ccf_out[*]`` on the north edge
+   * - logic on the way
+     - none
+   * - layers
+     - M5 to M7
+   * - repeaters
+     - buffers, inverters and hold cells from timing and hold repair, in any number
+   * - checked
+     - station count
+
+How the nets are found
+----------------------
+
+The script starts at each bit's source, which is a port or the output of a source register, and follows its net
+forward. Buffers, inverters and hold cells are passed anywhere, and logic cells only inside the bus's own units and
+no deeper than its table allows. The walk stops at the next register data pin, macro input or output port. A
+station register counts and starts the next step, a storage register or macro starts the next step without counting,
+and the bus's end stops the walk. Every net on a path from a source to the end belongs to the bus, and no other net
+does, so side branches are left out. For example, the beat register also feeds the configuration registers, and the
+station's warp number goes to the instruction buffers for the flush, but neither is part of its bus.
+
+A bit's station count is the number of stations on its path to the end, with a source register counted. The table
+gives one count when every bit has the same, and a range otherwise.
+
+Routed table
+------------
+
+The first line of ``bus_plan.tsv`` says what it was made from, and the columns are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - column
+     - contents
+   * - ``bus``
+     - redirect, fill, op or feedthrough
+   * - ``bits``, ``unloaded_bits``
+     - source bits that reach the end, out of all source bits, and source bits that drive nothing
+   * - ``nets``
+     - nets of the bus
+   * - ``stations``
+     - station count, or its range over the bits (``-`` when no bit reaches the end)
+   * - ``station_registers``
+     - stations found, by register group with their number
+   * - ``repeaters``, ``hold_cells``
+     - buffers and inverters, and hold cells, that drive a bus net
+   * - ``M1_um`` to ``M7_um``, ``other_um``
+     - routed length on each layer, the centre line of every wire segment with vias not counted
+   * - ``total_um``, ``m5_m7_percent``
+     - routed length on all layers, and the share of it on M5 to M7
+   * - ``worst_setup_slack_ps``
+     - worst setup slack at SS in mode func over the paths from the bus's sources, stations and storage to its
+       stations, storage and end, with the parasitics that the first line names
+
+Checks
+------
+
+``scripts/check_bus_plan.py`` reads the routed table and this document. It fails when either file is missing, when
+a line of the table cannot be read, when a bus is missing, when a source bit that drives anything does not reach the
+bus's end, and when a bus has no routed length, as on every database before detailed routing. For each bus it also holds the rules of its ``checked`` row, which are the station count
+(the same for every bit) and, where stated, the least share of the routed length on the planned layers. It prints a
+short table for the run record. ``make bus-plan-bad`` runs it on two cases and passes only when the check fails
+on both. ``tests/cases/bus_plan_bad.tsv`` breaks four rules, and ``tests/cases/bus_plan_unrouted.tsv`` is the table
+of a database with its clock tree built and no signal wires yet.
+
+The worst slack is reported and not held here, because sign-off times every path. The repeater counts and the
+layers of the redirect and the feedthrough are reported for the plan and not checked either.
+
+Two things in the figures are worth knowing. Every flop is a scan flop, so a station's output net also carries the
+short scan hop to the next flop of its chain, and that wire counts as bus length. The flops have inverted outputs
+only, so some inverters in the repeater count restore polarity rather than drive a long wire.
