@@ -53,7 +53,9 @@ First review
      - blocks a requirement
      - The 44-bit increment inside S0 made the loop about 1,240 ps.
      - The next PC is made in S1 and bypassed into S0. One-hot select and PC mux.
-     - arbiter-loop report: 929 ps of 1,000 after placement and repair (run 02). Not yet timed after the tree
+     - arbiter-loop report: 919.5 ps against 920.5 ps required after placement (run 09). After routing and the
+       timing ECO of run 09 it misses by 49.6 ps at SS on extracted parasitics (arrival 1,508.8 ps against
+       1,459.2 ps, clock latencies included), so the loop's margin is gone once wires and the tree are real
    * - DR-7
      - blocks a requirement
      - The L2 was assumed to be reset with the block, and the first accepting cycle was not stated.
@@ -68,7 +70,9 @@ First review
      - costs margin
      - Fed over every strap, the drop check saw little of the block's own grid.
      - M7 straps, and the check is fed at the core's M9 bump pitch.
-     - not run yet (needs the routed design)
+     - sign-off ir on run 09, fed at the bump pitch stated in the integration notes with the least favourable
+       alignment: 5.3% on VDD and 6.2% on VSS against 3%, worst at the north-east buffer macro (a miss, listed
+       as pending)
    * - DR-10
      - minor
      - A macro clock branch specified at SS shrinks at FF and leaves hold to buffers.
@@ -79,7 +83,8 @@ First review
      - costs margin
      - Buffer macros in R0 or MY put their pins far from the op registers.
      - The buffer macros stand MX or R180, pins toward the north edge.
-     - floorplan check in CI holds the orientation; the bus plan table needs the routed design and is not run yet
+     - floorplan check in CI holds the orientation. The bus plan table of run 09 puts 53.1% of the op bus's routed
+       length on M5 to M7, against 80% (a miss, listed as pending), with its worst slack +379.7 ps at SS
    * - DR-12
      - minor
      - The channels held more flops than they have room for.
@@ -96,7 +101,10 @@ First review
      - minor
      - ``l2req_ready`` into the request register is a second port-to-logic path.
      - Both port-to-logic paths are named in the interface and the constraints.
-     - both paths named in the constraints; no port path fails at placement (run 02), not yet timed after the tree
+     - both paths named in the constraints, and every port has its own buffer (run 09, electrical). After the
+       ECO of run 09 one of these paths, ``sched3_req`` into slice 3's flag registers, misses setup at SS on
+       extracted parasitics, among the 69 endpoints that miss in sign-off (most of them the arbiter loop and the S3
+       miss into the fill's waits)
 
 Second review
 -------------
@@ -211,7 +219,7 @@ must pass the same review as the plan before the RTL changes.
        128 wires each way. The two proposals of run 03 (choosing the way at allocation, or one write register)
        are dropped, because the first changes the replacement order that the reference model predicts and the
        second leaves 1,024 flops with no room by the write pins.
-     - global route of run 06
+     - global route of runs 08 and 09: no overflow after the extra iterations, detailed route with no violation
    * - RT-2
      - costs margin
      - The fence that keeps the arbiter and PC table together packed them near the placement density target of
@@ -220,4 +228,5 @@ must pass the same review as the plan before the RTL changes.
      - Flow change. The data field stands 5.5 um east of the centre, against the north-east buffer macros, which
        widens the west region from 58 to 64 um. The placement target is 0.62 and the fences are sized at 0.50,
        so the west fence holds its 16,079 cells at 55%. The non-default rule goes on the clock trunk only.
-     - global route of run 06
+     - global route of runs 08 and 09: the west corner carries no overflow on the first pass once the rule is off
+       the gated subtrees (run 06 probe)

@@ -3,7 +3,7 @@ Integration notes
 
 Naartjie-IFU is delivered as one hard block per shader core, placed 96 times in the GPU. These notes give what the
 core's integrator needs beyond the port contract in :doc:`interface`. Figures marked as not yet final come from
-placement (run 04 in ``runs/``) and will be replaced by those of the routed, signed-off block.
+the first full pass (run 09 in ``runs/``), which is routed but not signed off.
 
 Outline and pins
 ----------------
@@ -15,9 +15,10 @@ Outline and pins
    * - item
      - value
    * - die
-     - 233.28 x 116.64 um (2:1, long side east to west), 27,210 um2. Not yet frozen
+     - 235.44 x 117.72 um (2:1, long side east to west), 27,716 um2, frozen from the first full pass for 52%
+       after placement. The layout of that pass (run 09) stands on 233.28 x 116.64 um
    * - core
-     - 231.12 x 114.48 um, 1.08 um inside the die
+     - 233.28 x 115.56 um, 1.08 um inside the die
    * - signal pins
      - M5 on the north and south edges, M4 on the west and east edges, at a pitch of 0.144 um (0.096 um for the
        feedthrough)

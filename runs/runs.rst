@@ -69,6 +69,49 @@ Overflow and DRC are blank until routing.
      -
      -
      - as run 04
+   * - 06
+     - b3c2a91 and the floorplan of 507773a
+     - clock tree, global-route probes
+     - -174 after the tree
+     - -70.6
+     - 929 after placement
+     - +10 (FF, 3,584 buffers)
+     - 17,000 (first pass)
+     -
+     - die 233.28 x 116.64 um, cells 6,056 um2, 52.2%
+   * - 07
+     - 507773a
+     - placement, tree stopped
+     - +0.3
+     - 0
+     - 931 after placement
+     - not judged
+     -
+     -
+     - cells 6,060 um2, 52.2%
+   * - 08
+     - 507773a, routing stages of 9756ff4
+     - detailed route, final without the ECO, first sign-off groups
+     - -76.8 (extracted)
+     - -3.62
+     - 1,511 against 1,464 required (clock latency included)
+     - -82.9 (SS, scan inputs)
+     - 0 after 30 iterations
+     - 0
+     - cells 6,132 um2 placed, 52.5%
+   * - 09
+     - 9756ff4
+     - port buffers, routing, timing ECO, GDS, full sign-off
+     - -49.6 (sign-off)
+     - -0.82
+     - misses by 49.6
+     - -62.4 (SS), -26.7 (FF)
+     - 0
+     - 0
+     - cells 6,201 um2 placed (52.8%), 55.5% final
+
+The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
+for the sign-off's record check.
 
 Records
 -------
@@ -81,3 +124,7 @@ Records
    run03_clock_tree_and_global_route_trial
    run04_placement_after_fixes
    run05_clock_tree_balance_levels
+   run06_floorplan_for_routing
+   run07_pins_between_field_and_feedthrough
+   run08_first_detailed_route
+   run09_port_buffers_and_eco

@@ -16,6 +16,6 @@ if len(found) != 1:
     sys.exit(2)
 start, end, arrival, required, slack, bound = found[0]
 met = float(slack) >= 0
-print(f"arbiter loop: {start} to {end}, {float(arrival):.1f} ps against {bound} ps, slack {float(slack):.1f} ps, "
-      f"{'met' if met else 'MISSED'}")
+print(f"arbiter loop: {start} to {end}, arrival {float(arrival):.1f} ps, required {float(required):.1f} ps "
+      f"(bound {bound} ps, clock latencies included), slack {float(slack):.1f} ps, {'met' if met else 'MISSED'}")
 sys.exit(0 if met else 1)

@@ -66,8 +66,10 @@ core = block.getCoreArea()
 width, height = die.dx() / dbu, die.dy() / dbu
 check(abs(width / height - 2.0) < 0.01, f"outline {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (2:1, long side east-west)")
 core_area = core.dx() * core.dy() / dbu ** 2
+# Fill and decap cells are left out, so that a filled database reads as placed.
 placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
-                  if inst.isPlaced()) / dbu ** 2
+                  if inst.isPlaced() and not inst.getMaster().isFiller()
+                  and not re.match(r"(FILLER|DECAP)", inst.getMaster().getName())) / dbu ** 2
 check(abs(placed_area / core_area - 0.52) <= 0.02,
       f"utilization of cells, taps and macros as placed {100 * placed_area / core_area:.1f}% (52 +- 2)")
 
@@ -236,7 +238,7 @@ def scan_loads(net):
                 continue
             if iterm.getMTerm().getName() == "SI":
                 loads.append(iterm)
-            elif iterm.getInst().getMaster().getName().startswith("BUF"):
+            elif re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName()):
                 output = iterm.getInst().findITerm("Y").getNet()
                 if output is not None:
                     nets.append(output)
