@@ -125,6 +125,13 @@ band (north at the top)::
 The picture shows the routed design without fill. The south-east, east of the data field, is nearly empty, and the
 fill's logic spreads north of the tag macros.
 
+Hand-off views
+--------------
+
+``make BUILD=build/run09be PLACED_DB=build/run09/3_place.odb views`` wrote the LEF abstract, the pin order (969
+signal pins) and the timing models at SS and FF from the final database in 1 min 50 s. They carry this run's
+timing misses.
+
 What follows
 ------------
 

@@ -88,6 +88,9 @@ Open, each with its row in `signoff/pending`:
 - Final utilization is 55.5% against the 52% that the outline was sized for at placement. The frozen outline
   above is the next pass's answer.
 - The arbiter loop has no margin left for routed wires (DR-6).
+- `make signoff` has not yet been run from a clean checkout in one go. Run 09 ran the same stages piecewise from
+  saved databases (placement, then the tree, then routing), with the flow of commit 9756ff4, and the own checks
+  and the sign-off were run on its build folder.
 - Four mutants survive the bench: 22 (`u_arb.keep_free` stuck at 1, which would let a warp with a full buffer be
   selected), 26 and 99 (a buffer macro's read or write enable stuck at 1 in one slice) and 102 (a redirect epoch
   reset inverted). The mutants check passes, 28 of 30 and 18 of 20, but these get no better test yet.
