@@ -125,6 +125,16 @@ band (north at the top)::
 The picture shows the routed design without fill. The south-east, east of the data field, is nearly empty, and the
 fill's logic spreads north of the tag macros.
 
+A second ECO round
+------------------
+
+``make sta SCRIPT=flow/eco.tcl INPUT_DB=build/run09be/5_3_eco.odb OUTPUT_DB=build/run10/5_3_eco.odb`` and the final
+stage after it, as a trial outside the make chain: the round repaired with 223 hold buffers and 314 changed cells,
+routed afresh to 0 violations, and came out worse, with setup -76.4 ps (TNS -1.07 ns), hold -75.6 ps and the
+arbiter loop -39.4 ps. Rounds that route afresh do not converge, because each new set of wires moves the clock
+arrivals again. The next ECO must keep the routed wires and touch only the changed nets, and the clock gates must
+stop driving long nets first.
+
 Hand-off views
 --------------
 
@@ -137,6 +147,7 @@ What follows
 
 - Size the clock gates (or let repair size them) and place each beside its registers, so that no gate drives a
   long net.
-- Run the ECO in rounds, each ending with a timing report on the new wires, and stop when a round gains nothing.
+- Make the ECO incremental, keeping the routed wires and rerouting only the changed nets (a second round that
+  routed afresh came out worse).
 - Strengthen the grid in the north band or move the buffer macros' supply closer to the bump rows.
 - Rebuild on the frozen outline, 235.44 x 117.72 um.

@@ -72,7 +72,8 @@ Open, each with its row in `signoff/pending`:
   report counts 65: the arbiter loop (37), the S3 miss into the fill's waits (25), two fill writes into the data
   macros and one scheduler request port path.
   The ECO repaired on extracted parasitics and then had to route afresh, because an incremental detailed route
-  over the old wires failed (run 08); the new wires undid part of the repair. A second ECO round was not run.
+  over the old wires failed (run 08); the new wires undid part of the repair. A second round that routed afresh
+  came out worse (setup -76.4 ps, hold -75.6 ps, run 09's record), so the ECO must become incremental.
 - Hold misses by up to 62.4 ps at SS on 70 scan inputs, mostly in the line buffers. The clock gates are ICGx1
   and kept out of repair, and one of them drives a 21 fF net with a 330 ps slew after the reroute, which puts its
   registers 160 ps late. The register spread grew from 166 ps after the tree to 282 ps after the ECO.
@@ -98,7 +99,7 @@ Open, each with its row in `signoff/pending`:
   planned size, whose 1.5 times is the ceiling, and the requirements plan about 48,000 cells. The locked file is
   not ours to change, so this stands in `signoff/pending` as an own row (`lock-cells`).
 
-The next pass: size and place the clock gates with their registers, add ECO rounds to the flow, strengthen the grid
+The next pass: size and place the clock gates with their registers, make the ECO keep the routed wires, strengthen the grid
 under the north band, and take up the bus layers with the frozen outline.
 
 ## Building
