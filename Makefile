@@ -200,6 +200,15 @@ include flow/backend.mk
 include flow/views.mk
 
 # IR feed points: the core's bumps over the block's M9 straps
+.PHONY: arb-equiv arb-equiv-bad
+# The arbiter and PC table against the commit before the PC table's own
+# select (a few minutes), and the same with a wrong grade, which must fail
+arb-equiv:
+	bash formal/arb_pc/run.sh
+
+arb-equiv-bad:
+	bash formal/arb_pc/run.sh bad
+
 .PHONY: power-sources power-sources-bad
 power-sources: $(BUILD)/2_4_pdn.odb scripts/power_sources.py
 	INPUT_DB=$(BUILD)/2_4_pdn.odb $(OPENDB) scripts/power_sources.py --out signoff/naartjie_ifu.power.toml

@@ -25,6 +25,8 @@ module ifu_arb #(
   input  logic [4:0]             bump_warp,
   input  logic                   bump_odd,
   output logic [NUM_WARPS-1:0]   sel,
+  output logic [3:0][NUM_WARPS-1:0] grade_first,
+  output logic [3:0]             grade_take,
   output logic [NUM_WARPS-1:0]   table_ok,
   output logic                   sel_s1,
   output logic                   sel_station,
@@ -171,7 +173,7 @@ module ifu_arb #(
   logic                 go;
   logic [3:0]           present;
   logic [3:0]           take;
-  logic [NUM_WARPS-1:0] first [4];
+  logic [3:0][NUM_WARPS-1:0] first;
 
   for (genvar g = 0; g < 4; g++) begin : g_grade
     logic [NUM_WARPS-1:0] seen [LEVELS+1];
@@ -207,7 +209,7 @@ module ifu_arb #(
   assign take[3] = go && !present[0] && !present[1] && !present[2] && present[3];
 
   // Select
-  // The PC table qualifies the select with table_ok in its first AND level.
+  // The PC table forms its own from grade_first and grade_take.
   logic any_candidate;
 
   always_comb begin
@@ -217,6 +219,8 @@ module ifu_arb #(
     end
   end
 
+  assign grade_first = first;
+  assign grade_take = take;
   assign table_ok = ~st_vec & ~bypass;
   assign any_candidate = |take;
 

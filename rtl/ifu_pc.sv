@@ -7,7 +7,8 @@ module ifu_pc #(
 ) (
   input  logic                 clk,
   input  logic                 scan_en,
-  input  logic [NUM_WARPS-1:0] sel,
+  input  logic [3:0][NUM_WARPS-1:0] grade_first,
+  input  logic [3:0]           grade_take,
   input  logic [2:0][NUM_WARPS-1:0] table_ok,
   input  logic                 sel_s1,
   input  logic                 sel_station,
@@ -67,8 +68,20 @@ module ifu_pc #(
   // are stale, and their PCs come from the station and the incrementer. Each
   // third of the PC bits gets its own copy of table_ok, so every row select is
   // formed three times and drives only the AND gates of its third.
+  logic [NUM_WARPS-1:0] sel;
   logic [47:3] table_pc;
   logic [47:3] chosen_pc;
+
+  // Own copy of the select
+  // The arbiter's select also drives its slot counts, its start pointer and
+  // the S1 registers. This copy keeps those loads and their buffers off the
+  // row selects, which end the arbiter loop.
+  always_comb begin
+    sel = '0;
+    for (int g = 0; g < 4; g++) begin
+      sel = sel | (grade_first[g] & {NUM_WARPS{grade_take[g]}});
+    end
+  end
 
   for (genvar part = 0; part < 3; part++) begin : g_part
     localparam int LOW = 3 + 15 * part;

@@ -91,6 +91,8 @@ module naartjie_ifu #(
   logic                 kill_two;
   logic [1:0]           kill_repoch;
   logic [NUM_WARPS-1:0] table_ok;
+  logic [3:0][NUM_WARPS-1:0] grade_first;
+  logic [3:0]           grade_take;
   logic [47:3]          miss_pc;
   logic                 sel_s1;
   logic                 sel_station;
@@ -120,6 +122,8 @@ module naartjie_ifu #(
     .bump_warp    (s3_warp),
     .bump_odd     (miss_pc[3]),
     .sel          (sel),
+    .grade_first  (grade_first),
+    .grade_take   (grade_take),
     .table_ok     (table_ok),
     .sel_s1       (sel_s1),
     .sel_station  (sel_station),
@@ -138,7 +142,8 @@ module naartjie_ifu #(
   ) u_pc (
     .clk            (clk),
     .scan_en        (scan_en),
-    .sel            (sel),
+    .grade_first    (grade_first),
+    .grade_take     (grade_take),
     .table_ok       ({3{table_ok}}),
     .sel_s1         (sel_s1),
     .sel_station    (sel_station),
