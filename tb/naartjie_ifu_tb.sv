@@ -1240,6 +1240,81 @@ module naartjie_ifu_tb;
                      order_text(expected)));
   endtask
 
+  // One warp in each grade at an odd occupancy, so that each climbs two slots a fetch and stops at 15.
+  // Every grade is taken from the table beside first warps of the grades above it. The extra warp is
+  // redirected while grade 0 is empty, so that its station PC is taken beside them too. The PCs differ
+  // in bits 47:33 as well as below, so a PC read through the wrong grade fetches another warp's code.
+  task automatic grade_ladder(int warps [$], pc_t pcs [$], int occupancy [$], int extra, pc_t extra_pc, int delay);
+    logic [31:0] mask;
+    longint first;
+    longint sent;
+    longint r0;
+    int held [$];
+
+    set_enable('0);
+    wait_quiet();
+    read_mask = '0;
+    mask = '0;
+    foreach (warps[k])
+      mask[warps[k]] = 1'b1;
+
+    // cache the second line of every warp, and fill the extra warp from its own line
+    foreach (warps[k])
+      redirect(warps[k], pcs[k] + 48'd128);
+    redirect(extra, extra_pc);
+    wait_redirects();
+    set_enable(mask | (32'h1 << extra));
+    wait_flags_low(mask | (32'h1 << extra), 600);
+    wait_quiet(30);
+    set_enable('0);
+    wait_quiet();
+    drain(mask, 400);
+
+    // fill every buffer from the first line, then read down to the occupancy
+    foreach (warps[k])
+      redirect(warps[k], pcs[k]);
+    wait_redirects();
+    set_enable(mask);
+    wait_flags_low(mask, 600);
+    wait_quiet(30);
+    set_enable('0);
+    wait_quiet();
+    first = now + 2;
+    foreach (warps[k]) begin
+      held.push_back(warp_ops[warps[k]]);
+      for (int i = 0; i < 16 - occupancy[k]; i++)
+        force_request(first + 2 * i, warps[k]);
+      first += 2 * (16 - occupancy[k]) + 1;
+    end
+    wait_cycle(first + 16);
+    foreach (warps[k])
+      if (warp_ops[warps[k]] - held[k] != 16 - occupancy[k])
+        fail($sformatf("warp %0d gave %0d ops of a full buffer, expected %0d", warps[k], warp_ops[warps[k]] - held[k],
+                       16 - occupancy[k]));
+
+    // all at once, with the extra warp redirected to its cached line
+    cfg_write(8'h01, mask | (32'h1 << extra), sent);
+    r0 = sent + CONFIG_DELAY + delay;
+    wait_cycle(r0 - 1);
+    redirect(extra, extra_pc);
+    step();
+    if (last_redirect != r0)
+      fail("bench: redirect of the extra warp not in its planned cycle");
+    step(40);
+    set_enable('0);
+    wait_quiet();
+    foreach (warps[k])
+      held[k] = warp_ops[warps[k]];
+    held.push_back(warp_ops[extra]);
+    drain(mask | (32'h1 << extra), 400);
+    foreach (warps[k])
+      if (warp_ops[warps[k]] - held[k] != 15)
+        fail($sformatf("warp %0d held %0d ops after climbing from %0d, expected 15", warps[k],
+                       warp_ops[warps[k]] - held[k], occupancy[k]));
+    if (warp_ops[extra] - held[warps.size()] != 16)
+      fail($sformatf("redirected warp %0d held %0d ops, expected 16", extra, warp_ops[extra] - held[warps.size()]));
+  endtask
+
   task automatic wait_reset_done();
     longint limit;
     limit = now + 100;
@@ -2117,6 +2192,17 @@ module naartjie_ifu_tb;
     for (int k = 0; k < 4; k++)
       grade_ring('{(3 + 7 * k) % num_warps, (17 + 3 * k) % num_warps}, '{4 * k, 4 * k + 2},
                  ((k < 2) ? 2 + 7 * k : 16 + 3 * k) % num_warps, region);
+
+    // The last round leaves one warp alone below grade 3, so that it is taken from S1 in grades 1 and 2.
+    say($sformatf("CASE sched: one warp in each grade, PCs apart in bits 47:33, station and S1 between them"));
+    for (int round = 0; round < 5; round++) begin
+      occupancy.delete();
+      for (int k = 0; k < 4; k++)
+        occupancy.push_back((round < 4) ? 4 * ((k + round) % 4) + 1 : ((k == 0) ? 5 : 13));
+      grade_ladder('{2 % num_warps, 7 % num_warps, 13 % num_warps, 22 % num_warps},
+                   '{48'hAAAA_1357_9000, 48'h5554_2468_A080, 48'hF0F0_0ECA_8100, 48'h0F0E_7531_F180}, occupancy,
+                   17 % num_warps, 48'h3C3C_6B2D_4200, 2 + round);
+    end
 
     say($sformatf("CASE sched: every warp started at an odd PC fills its buffer to exactly 15 ops"));
     set_enable('0);
