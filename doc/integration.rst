@@ -181,9 +181,10 @@ Supply and bumps
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid is M1 rails, M2 followpins and straps on M5, M6 and M7,
 joined up to straps on M8 and M9. The M8 and M9 straps stand in for the core's supply grid over the block, and they
-are the supply pins of the LEF. They repeat at the pitch below across the whole block, with each ``VSS`` strap
-2.7 um west of its ``VDD`` strap on M9 and 3.6 um south of it on M8, and the M9 straps end 1.07 um inside the die,
-so the core's own straps do not join them at the block's edge.
+are the supply pins of the LEF. They repeat at the pitch below across the whole block, with the two nets
+alternating 2.7 um apart on M9 and 3.6 um apart on M8. Both layers' straps are centred on the die, so each net's
+outer strap lies within one pitch of every edge (``VSS`` is outermost on M9 at both the west and the east edge).
+The M9 straps end 1.07 um inside the die, so the core's own straps do not join them at the block's edge.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +200,14 @@ so the core's own straps do not join them at the block's edge.
      - vertical
      - 1.6
      - 5.4
-     - x = 5.67
-     - x = 2.97
+     - x = 4.32
+     - x = 1.62
    * - M8
      - horizontal
      - 2.0
      - 7.2
-     - y = 5.68
-     - y = 2.08
+     - y = 6.66
+     - y = 3.06
 
 The core feeds the block from a regular bump array, on its pad layer through V9 onto the M9 straps, and we assume
 the array below. A core array that is sparser, or that puts a bump beside its net's strap rather than on it, voids

@@ -20,29 +20,43 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M6 is the only horizontal signal layer among M5 to M7, so its straps are
 # sparse, and the current spreads on M8 and M9, which carry nothing else.
-# M8 straps are at the layer's maximum width.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH_UM) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
 
-# M9 straps
-# At 5.4 um, three straps of a net lie wholly under each 16 um bump pad.
-# pdngen draws every strap whose centre lies in the core, so the straps are
-# centred across the core to keep the outer ones inside it.
-set m9_width 1.6
-set m9_step 2.7
-set core [[ord::get_db_block] getCoreArea]
-set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set m9_room [expr {fmod($core_width - $m9_width / 2, $m9_step)}]
-if {$m9_room < $m9_width / 2} {
-  set m9_room [expr {$m9_room + $m9_step}]
+# Supply pins on M8 and M9
+# The integration notes give each net a strap within one pitch of every die
+# edge. The straps of both nets are therefore centred on the die, as many as
+# fit with 0.5 um (half the wide-metal spacing) between a strap and the die
+# edge. Each net's outer strap is then at most 0.5 um, half a width and one
+# and a half steps from the edge, 6.9 um on M8 and 5.35 um on M9. pdngen
+# draws a strap whose centre lies in the core, so the outer M9 straps
+# overhang the core's margin.
+proc die_centred_offset {width step vertical} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  if {$vertical} {
+    lassign [list [$die xMin] [$die xMax] [$core xMin]] die_start die_end core_start
+  } else {
+    lassign [list [$die yMin] [$die yMax] [$core yMin]] die_start die_end core_start
+  }
+  set span [expr {($die_end - $die_start) / $dbu}]
+  set count [expr {int(($span - $width - 1.0) / $step) + 1}]
+  set first [expr {($die_start - $core_start) / $dbu + ($span - ($count - 1) * $step) / 2}]
+  return [format %.3f $first]
 }
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_step - $m9_width}] \
-  -pitch [expr {2 * $m9_step}] -offset [expr {($m9_room + $m9_width / 2) / 2}]
+
+# M8 straps are at the layer's maximum width. At 5.4 um, three M9 straps of
+# a net lie wholly under each 16 um bump pad.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 \
+  -offset [die_centred_offset 2.0 3.6 0]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 \
+  -offset [die_centred_offset 1.6 2.7 1]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
