@@ -82,8 +82,13 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 # Floorplan, macros, pins, power grid and scan flops
 floorplan: $(BUILD)/2_5_scan_swap.odb
 
-$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/load.tcl $(FLOW_SDC_FILES) $< -- \
+$(TECH_LEF): $(PLATFORM_TECH_LEF) flow/v1_spacing.lef
+	@mkdir -p $(@D)
+	awk 'FNR == NR {rule = rule $$0 "\n"; next} /^END V1$$/ {printf "%s", rule; added = 1} {print} END {exit !added}' \
+	  flow/v1_spacing.lef $(PLATFORM_TECH_LEF) > $@
+
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v $(TECH_LEF) FORCE
+	@$(STAMP) $@ flow/floorplan.tcl flow/load.tcl $(TECH_LEF) $(FLOW_SDC_FILES) $< -- \
 	  $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM) $(CORE_MARGIN_UM) $(TARGET_UTILIZATION) $(MACRO_AREA_UM2) $(SITE)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp

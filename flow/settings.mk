@@ -20,7 +20,12 @@ SLVT_LIBS := $(foreach group,AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120 \
 MACRO_NAMES := fakeram_256x128 fakeram_32x46 fakeregfile_64x64
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
-TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+# The flow reads the platform's technology LEF with the kit's V1 corner
+# spacing added (flow/v1_spacing.lef). Without it the router put a via 18 nm
+# corner to corner from a clock gate pin's own V1 cut, which the kit's deck
+# flags as V1.S.2 (run 12). The copy is written to the build folder.
+PLATFORM_TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+TECH_LEF = $(BUILD)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
