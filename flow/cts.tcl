@@ -511,6 +511,46 @@ dict for {group iterms} $groups {
     detailed_placement
   }
 }
+# Fetch PC skew
+# The arbiter loop ends at the fetch PC register, whose own paths to the PC
+# table rows, the cache macros and itself had over 270 ps to spare at SS in
+# run 12. Its clock pins get delay stages, one leaf net at a time, until
+# they arrive FETCH_PC_SKEW_PS after the register mean at SS, and the loop
+# gets that time.
+set fetch_clock_pins {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[string match u_pc/fetch_pc* [sta_name [$inst getName]]] && $clock_pin ne "NULL"} {
+    lappend fetch_clock_pins $clock_pin
+  }
+}
+if {[llength $fetch_clock_pins] != 45} {
+  error "expected the 45 fetch PC registers, found [llength $fetch_clock_pins]"
+}
+proc fetch_pc_skew {pins} {
+  set times {}
+  foreach pin [pin_names $pins] {
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathfunc::min {*}$times] - [mean_register_arrival max]}
+}
+for {set stage 0} {1} {incr stage} {
+  estimate_parasitics -placement
+  set skew [fetch_pc_skew $fetch_clock_pins]
+  puts [format "fetch PC clock with %d delay stages: %.1f ps after the register mean at SS (earliest pin)" $stage $skew]
+  if {$skew >= $::env(FETCH_PC_SKEW_PS) || $stage == $::env(FETCH_PC_STAGES_MAX)} {
+    break
+  }
+  set leaves [dict create]
+  foreach iterm $fetch_clock_pins {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  dict for {net iterms} $leaves {
+    buffer_ahead $iterms [centre $iterms] clk_fetch_pc_delay
+  }
+  detailed_placement
+}
+
 set_dont_use [get_lib_cells [list $::env(CLOCK_TREE_BUFFER) $::env(CLOCK_ROOT_BUFFER)]]
 estimate_parasitics -placement
 
@@ -567,6 +607,15 @@ proc spread_line {label values} {
 set pins [register_clock_pins]
 puts [spread_line "registers, late at SS" [lmap pin $pins {get_property $pin arrival_max_rise}]]
 puts [spread_line "registers, early at FF" [lmap pin $pins {get_property $pin arrival_min_rise}]]
+set others {}
+foreach pin $pins {
+  if {![string match u_pc/fetch_pc* [sta_name [get_full_name $pin]]]} {
+    lappend others $pin
+  }
+}
+puts [spread_line "registers but the fetch PC, SS" [lmap pin $others {get_property $pin arrival_max_rise}]]
+puts [spread_line "registers but the fetch PC, FF" [lmap pin $others {get_property $pin arrival_min_rise}]]
+puts [format "fetch PC clock %.1f ps after the register mean at SS (earliest pin)" [fetch_pc_skew $fetch_clock_pins]]
 puts [format "worst register clock slew at SS %.1f ps" [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]]
 puts "hold buffers inserted: $hold_buffers"
 set gate_sizes [dict create]
@@ -640,6 +689,19 @@ foreach net $trunk {
   assign_ndr -ndr clock_double_space -net [$net getName]
 }
 puts "clock_double_space on [llength $trunk] trunk nets; $leaves leaf nets and the gated subtrees keep single spacing"
+
+# Nets named like an instance
+# The tree's buffers share their names with their output nets. A SPEF read
+# back into a session then leaves those nets' sinks unannotated, and the
+# ECO timed every clock pin without its wire (run 12). They get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that share a name with an instance"
 
 # Supplies of every placed cell
 global_connect

@@ -21,6 +21,21 @@ proc extract {db spef} {
   exec [info nameofexecutable] -no_init -no_splash -exit -threads [ord::thread_count] \
     -log [file rootname $spef].log flow/eco_extract.tcl >@ stdout 2>@ stderr
   read_spef $spef
+  check_annotation
+}
+
+# Every driven net must come back from the SPEF whole. A net that shares
+# its name with an instance came back without its sinks (run 12).
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "parasitic annotation report not understood: $text"
+  }
+  if {$partial > 0} {
+    error "$partial drivers are partially unannotated after read_spef"
+  }
 }
 
 proc report_slack {label} {

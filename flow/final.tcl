@@ -6,8 +6,8 @@ set out $::env(OUTPUT_DIR)
 set reports $::env(REPORT_DIR)
 
 # Nets named like an instance
-# Verilog can't declare both, and the macro clock branch's buffers share
-# their names with their output nets, so those nets get a suffix.
+# Verilog can't declare both. The tree stage renames its own, and this
+# catches any that a later repair made.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -35,6 +35,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+  error "parasitics of 6_final.spef not whole: $annotation"
+}
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 report_tns
 report_worst_slack -max
