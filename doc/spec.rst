@@ -128,8 +128,10 @@ grade searches the ring from it with a cyclic prefix of five AND-OR levels. The 
 made side by side and the lowest grade present is taken at the end. The S1 warp is always the last winner, so
 it comes last in the ring, and whether the S1 bypass or the station PC is chosen is decided beside the search.
 The arbiter keeps its own copy of each warp's PC bit 3, written on the same events as the table, so that no
-wire from the PC table enters the loop. The PC table takes the select in three copies, one per third of the
-PC, to keep each copy's load small. No warp is selected while the fill writes the cache (see `Fill writes`_) or while the tags are
+wire from the PC table enters the loop. The PC table does not take the arbiter's select, which also drives the
+slot counts, the round-robin start and the S1 registers. It gets the first warp of each grade and the grade taken,
+forms its own copy of the select from them, and uses it in three copies, one per third of the PC, to keep each
+copy's load small (LR-2). No warp is selected while the fill writes the cache (see `Fill writes`_) or while the tags are
 cleared after reset.
 
 Epochs
@@ -329,6 +331,12 @@ clock pins, one for each group (data, tags, west and east buffer macros) and one
 ahead of the register trunk and of each group until every group leads the register mean by at least 50 ps at FF
 (DR-10), which takes their hold paths off the hold buffers.
 
+The fetch PC register, where the arbiter loop ends, is clocked late on purpose. Its clock pins get delay
+stages, one buffer a leaf net, until the earliest arrives at least 35 ps after the register mean at SS, which
+takes two stages of about 21 ps. The loop gains that time, and the register's own paths (to the PC table rows,
+the cache macros and back to itself through the incrementer) give it up from over 270 ps of slack at SS in run
+12. Hold repair covers the paths into the register at FF.
+
 Port registers are held to within 62.5 ps (5% of the period) of the register mean. They include the first and
 last flop of each scan chain: ``scan_in`` reaches the first flop's scan input through its port buffer, and holding
 ``scan_en`` at 0 in mode func leaves that pin's checks in place, so ``u_decode/op1[16]``, the head of chain 3, is
@@ -393,4 +401,5 @@ them.
      - none
      - 1,000 bound
      - selection and the chosen PC, from the arbiter state and PC table back to them (DR-6), held by a
-       ``set_max_delay`` of 1,000 ps, 944 ps after uncertainty and setup
+       ``set_max_delay`` of 1,000 ps, 944 ps after uncertainty and setup; the fetch PC register's clock comes
+       at least 35 ps after the register mean
