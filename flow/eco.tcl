@@ -80,10 +80,10 @@ foreach net [$block getNets] {
 # in. The scan enable stays free, so that shift paths keep their hold.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO_PS) -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(REPAIR_DONT_USE)
-repair_timing -setup -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO_PS) -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -133,10 +133,10 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 bus_layers SIGNAL
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ROUTE_PS) -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(REPAIR_DONT_USE)
-repair_timing -setup -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ROUTE_PS) -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
