@@ -254,3 +254,77 @@ Found by the first routed run
      - clock tree stage on run 09's placement: register spread 24.6 ps at SS and 19.0 ps at FF, 1,141 hold
        buffers (2,587 before); run 12: spread 33.5 ps at SS and 24.8 ps at FF after the tree, and in sign-off
        clock slew 44.6 ps at TT and port registers within 18.3 ps of the mean, passing
+   * - LR-2
+     - blocks a requirement
+     - The arbiter loop missed its 1,000 ps bound by 20.0 ps at SS in run 12, with all but two of the worst path's
+       17 cells on SLVT. The path ran from a grade register through the 32-wide grade test and the grade taken,
+       then through the arbiter's select, whose buffer drove 17 loads (slot counts, start, S1 registers and the
+       PC table), and through the row mux to the fetch PC. The fetch PC register was also clocked 28 ps before
+       the grade register, after pessimism removal.
+     - RTL change, no change of the pipeline. The arbiter hands the PC table the first warp of each grade and the
+       grade taken, and the table forms its own copy of the select, so the arbiter's loads stay off the row
+       selects. The fetch PC register is clocked at least 35 ps after the register mean, from the over 270 ps of
+       slack on its own paths. A mux for each grade, with the grade taken last, gave twice the logic gain but
+       added 524 um2 (29% of the arbiter and PC table) and no longer fit the arbiter_pc fence (65% full against
+       60%).
+     - ``make arb-equiv``: the arbiter and PC table equal to their earlier RTL at all 8,966 points, and a wrong
+       grade rejected; bench ``sched`` grade phase; placement trial +14.8 ps; run 13
+
+The change of LR-2 had one review, from the requirements and the changed plan only, before it was run through
+placement. Its findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 40 42
+
+   * - id
+     - severity
+     - finding
+     - outcome
+   * - AR-1
+     - note
+     - The PC mux by grade equals the old one by distribution, also for inputs that are not one-hot; no warp
+       taken, the station warp and the S1 bypass warp come out as before.
+     - Also shown by ``make arb-equiv``.
+   * - AR-2
+     - should fix
+     - The interface grows from 32 to 132 nets, and the PC table by 45% with four muxes, next to the arbiter.
+     - The single mux with its own select was kept (AR-6); the four muxes failed the fence check.
+   * - AR-3
+     - blocking
+     - Only an equivalence proof was offered; the change needs a placed run.
+     - Placement trial on the frozen outline: loop +14.8 ps at ideal clocks, utilization 51.5%, SLVT 6.51%;
+       the tree and route in run 13.
+   * - AR-4
+     - note
+     - The new worst path may start at the round-robin start; the select's other loads and the station's epoch
+       mux need watching.
+     - The placement trial's worst loop path still starts at a grade register.
+   * - AR-5
+     - should fix
+     - Four muxes cost 524 um2, 4,126 cells and about half again the leakage of the pair.
+     - Dropped in favour of AR-6.
+   * - AR-6
+     - should fix
+     - One mux on a private copy of the select costs 29 um2 and gives about half the logic gain.
+     - Taken, with the fetch PC skew for the rest.
+   * - AR-7
+     - should fix
+     - The bench should take a table read in every grade with PCs apart in high and low bits, and the station
+       and S1 warps first in their grades.
+     - Done in ``sched``. Before it, every bench PC lay below 2^33, and a mux reading the wrong grade in bits
+       47:33 passed all twelve runs; it now fails ``sched``.
+   * - AR-8
+     - note
+     - The arbiter's select and the PC table's copy are now two derivations that a later edit could split.
+     - A bench assertion on the arbiter's internal signals was written but not kept, because sign-off's design
+       check refuses a bench that reaches inside the design. The equivalence run and the ``sched`` grade phase
+       stand for it.
+   * - AR-9
+     - should fix
+     - The specification and this table must describe the new select.
+     - Done (specification, fetch arbiter and clock tree).
+   * - AR-10
+     - should fix
+     - Comments repeated the explanation and named a review item.
+     - Comments cut to one plain note in the PC table.
