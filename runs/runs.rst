@@ -129,6 +129,16 @@ Overflow and DRC are blank until routing.
      - 0
      - 1 (V1.S.2)
      - 51.6% placed, 53.9% final
+   * - 13
+     - 92e549e (trials)
+     - placement, tree and global route of the PC table's own select; the four-mux form stopped at the fences
+     - +1.13 (global route)
+     - 0.00
+     - +14.8 after placement
+     - +8.5 (global route)
+     - 0
+     -
+     - 51.5% after placement
 
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
@@ -150,4 +160,5 @@ Records
    run09_port_buffers_and_eco
    run11_frozen_outline_trial
    run12_signoff_from_clean_checkout
+   run13_arbiter_loop_trials
    mutants_survivors
