@@ -178,11 +178,15 @@ channels on M5 and M7.
      - as run 11, with the grid's M6 straps halved in the core (16.1% to 7.5% of M6's tracks)
      - 80.4%
      - 74.0%
+   * - 14
+     - as run 12 (not a new attempt; the arbiter loop's run of record)
+     - 81.3%
+     - 74.3%
 
-Run 11's figures come from its detailed-routed database, before the ECO, and run 12's from its final database.
-The op bus misses the rule after these three attempts, and stays a listed miss. The rest of both buses lies on M2 to M4:
-15.5 mm of the fill's 118.1 mm on M3, where the line-buffer flops' pins are reached, and 7.2 mm of the op's 45.1 mm
-on M4, the layer of the buffer macros' pins.
+Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12 and 14 from their
+final databases. The op bus misses the rule after these three attempts, and stays a listed miss. The rest of both
+buses lies on M2 to M4: in run 14, 13.1 mm of the fill's 115.2 mm on M3, where the line-buffer flops' pins are
+reached, and 7.7 mm of the op's 44.9 mm on M4, the layer of the buffer macros' pins.
 
 How the nets are found
 ----------------------
