@@ -268,7 +268,8 @@ Found by the first routed run
        added 524 um2 (29% of the arbiter and PC table) and no longer fit the arbiter_pc fence (65% full against
        60%).
      - ``make arb-equiv``: the arbiter and PC table equal to their earlier RTL at all 8,966 points, and a wrong
-       grade rejected; bench ``sched`` grade phase; placement trial +14.8 ps; run 13
+       grade rejected; bench ``sched`` grade phase; run 13 (placement +14.8 ps); run 14: loop +15.2 ps after
+       routing, setup +15.2 ps at SS in sign-off, passing
 
 The change of LR-2 had one review, from the requirements and the changed plan only, before it was run through
 placement. Its findings and what became of them:
@@ -293,13 +294,13 @@ placement. Its findings and what became of them:
    * - AR-3
      - blocking
      - Only an equivalence proof was offered; the change needs a placed run.
-     - Placement trial on the frozen outline: loop +14.8 ps at ideal clocks, utilization 51.5%, SLVT 6.51%;
-       the tree and route in run 13.
+     - Placement trial on the frozen outline (run 13): loop +14.8 ps at ideal clocks, utilization 51.5%, SLVT
+       6.51%; run 14 to GDS: loop +15.2 ps, utilization 53.8%, SLVT 5.97%.
    * - AR-4
      - note
      - The new worst path may start at the round-robin start; the select's other loads and the station's epoch
        mux need watching.
-     - The placement trial's worst loop path still starts at a grade register.
+     - The worst loop path still starts at a grade register, in run 13's placement and in run 14's final database.
    * - AR-5
      - should fix
      - Four muxes cost 524 um2, 4,126 cells and about half again the leakage of the pair.
