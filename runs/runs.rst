@@ -140,6 +140,17 @@ Overflow and DRC are blank until routing.
      -
      - 51.5% after placement
 
+   * - 14
+     - f2a384e
+     - ``make signoff`` from a clean checkout: GDS, own checks, full sign-off
+     - +15.2 (sign-off)
+     - 0.00
+     - met, +15.2
+     - +8.3 (FF), +19.9 (SS)
+     - 0
+     - 0
+     - 53.8% final
+
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
 
@@ -161,4 +172,5 @@ Records
    run11_frozen_outline_trial
    run12_signoff_from_clean_checkout
    run13_arbiter_loop_trials
+   run14_signoff_from_clean_checkout
    mutants_survivors
