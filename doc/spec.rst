@@ -247,6 +247,9 @@ and a flag count of ops that no request has claimed yet.
 Because a request made in cycle t sees the writes up to the end of cycle t, the flag count and the pointers
 always agree on whether a request finds an entry.
 
+A buffer macro's read enable is asserted only for a Q1 read of one of its entries, and its write enable only
+for an S4 write of one of its entries, because idle accesses would cost power in all 96 copies of the unit.
+
 Decode
 ------
 

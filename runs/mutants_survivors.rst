@@ -1,50 +1,181 @@
 Surviving mutants 22, 26, 99 and 102
 ====================================
 
-Sign-off's mutants check passes (28 of 30 caught, 18 of 20 in control logic), but four mutants survive every bench
-run. We looked for a better test for each and found none that can exist: each of the four leaves every output the
-same in every legal input sequence. No test was added, the design was not changed, and the four stay listed in
-every mutants run.
+Sign-off's mutants check passes, but four of its mutants survive every run of the port testbench, because each
+leaves every output the same in every legal input sequence. The design was not changed. A second testbench,
+``tb/naartjie_ifu_internal_tb.sv``, runs the port testbench unchanged and checks internal behaviour that the
+specification states. It catches 26, which lifts the figure over all modules from 28 of 30 to 29 of 30. Mutant 22
+still survives in sign-off, and so do 99 and 102, so the figure in control logic stays at 18 of 20.
 
 Sign-off builds one netlist that holds every drawn mutant and turns one on with ``+signoff_mutant=N``. Its own
 equivalence proof gave up at its 8-frame limit for 22, 99 and 102, and called 26 not equivalent only because it
 cuts the buffer macros out and treats the read-enable pin as an output.
 
+The internal testbench
+----------------------
+
+The testbench binds a probe into three modules. Each rule prints an ``$error`` naming the warp or macro, which
+stops the run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 16 18 50 16
+
+   * - check
+     - bound to
+     - rule
+     - runs on
+   * - buffer macro accesses
+     - ``fakeregfile_64x64``
+     - It keeps every warp's write and read pointer from the macro pins and the port inputs. A read enable is
+       allowed only for the Q1 read of a request that finds an entry, in the macro and row of the read pointer.
+       A write enable is allowed only for the S4 write at the write pointer and, for two ops, the entry after
+       it. No warp holds more than 16 entries (specification, Instruction buffers).
+     - RTL and the mutant netlist
+   * - epochs after reset
+     - ``ifu_redirect``
+     - After every reset edge, every warp's redirect epoch and fetch epoch is 0 (specification, Clock and
+       reset).
+     - RTL
+   * - arbiter facts
+     - ``ifu_arb``
+     - In every cycle from the first reset edge, each warp's one-hot grade and its two-free and one-free flags
+       agree with its free-slot count, which is at most 16. The one-free flag is also low while the warp has a
+       live fetch in S1 (specification, Slots).
+     - RTL
+
+The access rule needed one sentence in the specification, which now says that a buffer macro's read enable is
+asserted only for a Q1 read of one of its entries, and its write enable only for an S4 write of one of its
+entries. A read whose op is then dropped by a flush in Q2 still counts as a Q1 read, because the flush is not
+known when the read is made.
+
+Sign-off's mutant netlist is flattened by Yosys. Only its memories (``\u_redirect.repoch_q``, ``\u_arb.free_q``)
+and its macro and clock gate instances keep a name, and each name differs from the RTL's hierarchical one.
+Verilator resolves every hierarchical reference when it elaborates, even in a generate branch that is switched
+off, so one testbench cannot name the epochs in both. A bind to the macro model works in both, since the buffer
+macros are instances in either. The binds to ``ifu_redirect`` and ``ifu_arb`` elaborate nothing on the flat
+netlist, and the testbench then says so in its second line (``INFO internal checks: buffer macro accesses only,
+as the design has no RTL hierarchy``). On the RTL, in sign-off's coverage check, all three groups run.
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 18 50
 
    * - mutant
      - change
-     - why no output can differ
+     - verdict
+     - reason
    * - 22
      - ``keep_odd_ok`` stuck at 1 for warp 13 (``ifu_arb``)
+     - survives in sign-off, caught by the arbiter facts on the RTL
      - The flag is read only as ``pc_odd_q & odd_ok_q``, so a warp with no free slot could be picked only while
        its PC is odd. A PC is odd only in R1 of a redirect to an odd target, which sets 16 free slots, or after a
        missed odd fetch rolls it back. Either way no op of the new path is written yet and at most 7 slots are in
-       flight, so at least 9 are free.
+       flight, so at least 9 are free and no output can differ. The flag register itself does differ: it is 1
+       with no free slot, which the specification's one-free fact rules out. That register has no name in the
+       flat netlist.
    * - 26
      - the even buffer macro's read enable of slice 2 stuck at 1 (``ifu_ibuf_slice``)
-     - The macro also reads in cycles without a request. The op register takes the macro's data only in the
-       cycle after a real read, at the same address, so the extra reads cost power only.
+     - caught, run ``naartjie_ifu_internal_tb.test=ccf``
+     - The macro reads whenever the read pointer is even, also with no request. The op register takes the macro's
+       data only in the cycle after a real read, so no output differs, but the access rule fails on the first
+       idle cycle after reset.
    * - 99
      - the even buffer macro's write enable of slice 1 stuck at 1 (``ifu_ibuf_slice``)
+     - survives
      - It would write a wrong macro only for a single-op write at an odd write pointer. A single-op write comes
        from an odd-PC fetch, which (as for 22) is always the first write after a flush or reset, at pointer 0.
+       The enable pin therefore never differs, and no check can see it. Were the condition reached, the access
+       rule would take the two writes for two ops and fail at the warp's next write.
    * - 102
      - warp 28's redirect epoch loses its reset (``ifu_redirect``)
+     - survives in sign-off, caught by the epoch check on the RTL
      - The epoch is only compared for equality, and the same reset clears every fetch stage's valid bit and the
-       kill register, so after a reset every comparison is between values with the same offset.
+       kill register, so after a reset every comparison is between values with the same offset. The epoch
+       register is named only as a memory of the flat netlist.
 
-What was run (commit 5b69404's RTL and bench, on sign-off's mutated netlist with sign-off's plusargs): a scratch copy
-of the bench, not committed, that hashes every output in every cycle after reset, over the 12 bench runs and random
-seeds 5 to 40, 48 runs and 202,762 cycles. For each of the four mutants all 48 runs pass and every output trace
-equals the one without a mutant. Two caught mutants, 0 and 1, were run the same way as a control: their traces
-differ in 9 and 12 of 12 runs. Monitors on the RTL counted how often each mutant's condition is reached: for 22,
-71,163 warp-cycles with no free slot (2,500 on warp 13), none with an odd PC, and at least 9 free slots whenever the
-PC was odd; for 26, 158,769 extra reads against 21,289 used; for 99, 2,150 single-op writes, none at an odd pointer;
-for 102, epoch offsets of 1 to 3 after 50 of 108 resets, with 140 kills of warp 28 compared under the offset.
+What was run
+------------
+
+Sign-off was run on the RTL as last changed at commit 92e549e, before and after the internal testbench was
+added (``signoff run ... --only design,bench,mutants`` and ``--only design,bench,mutants,coverage``, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - port testbench alone
+     - with the internal testbench
+   * - mutants over all modules
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - mutants in control logic
+     - 18 of 20 (90.0%)
+     - 18 of 20 (90.0%)
+   * - lines and branches covered
+     - 100% and 100%
+     - 100% and 100%
+
+Sign-off notes that the port testbench alone gives 93.3% and 90.0%, which is what binds at a release. The
+mutants check took 266 s before and 287 s after, in runs of design, bench and mutants only. With no mutant on,
+all 12 runs of the internal testbench pass on the mutant netlist from a start of all ones, and on the RTL in the
+coverage check.
+
+Each rule was seen to fail once. On sign-off's mutant netlist with the internal testbench, from a start of all
+ones, mutant 26 fails all 12 runs at 5 ns (``scheduler 2 even buffer macro read with no request in Q1 that
+finds an entry there``). Among the caught mutants, 10 and 96 fail the same read rule, 21 and 91 fail the write
+rule (``misses its next entry``) and 0, 18, 23, 25, 30, 90 and 108 fail the 16-entry bound. The other rules were
+seen to fail on a scratch copy of the RTL, not committed, with these faults switched on by a plusarg:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - fault
+     - runs failed
+     - message, for example
+   * - scheduler 3's odd read enable held low
+     - 12 of 12
+     - ``odd buffer macro not read``
+   * - bit 0 of scheduler 1's even read address inverted
+     - 12 of 12
+     - ``buffer macro read at 1 for warp 1 entry 0``
+   * - scheduler 0's even row not stepped for two ops at an odd pointer
+     - 8 of 12
+     - ``write of two ops ... misses entry 2``
+   * - bit 0 of the warp in scheduler 2's odd write address inverted
+     - 12 of 12
+     - ``written for two warps on one edge``
+   * - 102's change (warp 28's redirect epoch not reset)
+     - 5 of 12
+     - ``warp 28 redirect epoch is 1``
+   * - warp 5's fetch epoch not reset
+     - 6 of 12
+     - ``warp 5 fetch epoch is 1``
+   * - 22's change (warp 13's one-free flag)
+     - 3 of 12
+     - ``warp 13 one-free flag is 1 with 0 free slots``
+   * - warp 6's grade from a wrong count
+     - 11 of 12
+     - ``warp 6 grade 0 flag is 0``
+   * - warp 7's two-free flag stuck at 1
+     - 4 of 12
+     - ``warp 7 two-free flag is 1 with 0 free slots``
+   * - warp 19 given two slots back for each pop
+     - 10 of 12
+     - ``warp 19 has 18 free slots``
+
+The epoch faults show only at a reset after the warp's epoch has moved. From a start of all ones the station's
+warp vector is all ones too, so the first edge, before reset acts, already carries these epochs from 3 round
+to 0. A monitor in a scratch copy of the testbench counted 485 single-op writes over the 12 runs, all at an even
+write pointer, so 99's condition was not reached.
 
 Not done: the invariant behind 22 and 99 (an odd PC means no op of the path is written and at most 7 slots are in
-flight) was argued by hand and checked in simulation, not proved formally. In a four-state simulation the
-epoch of 102 would stay unknown after reset; the project's four-state reset check drives warps 0 and 5 only.
+flight) was argued by hand and checked in simulation, not proved formally. The epoch and arbiter checks do not
+count for sign-off's mutants figures, because they cannot be elaborated on its flat netlist. In a four-state
+simulation the epoch of 102 would stay unknown after reset; the project's four-state reset check drives warps 0
+and 5 only.

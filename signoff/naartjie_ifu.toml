@@ -75,3 +75,23 @@ built = "$build/views/naartjie_ifu_ff.lib"
 [[rebuilt]]
 committed = "views/naartjie_ifu_bus_plan.tsv"
 built = "$build/views/naartjie_ifu_bus_plan.tsv"
+
+# Internal checks beside the port testbench, by bind on the buffer macros and
+# the RTL units: macro accesses, epochs after reset, arbiter facts.
+[[extra_bench]]
+top = "naartjie_ifu_internal_tb"
+files = ["tb/naartjie_ifu_ref_pkg.sv", "tb/naartjie_ifu_tb.sv", "tb/naartjie_ifu_internal_tb.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=hits",
+  "+test=refill",
+  "+test=redirect",
+  "+test=sched",
+  "+test=ccf",
+  "+test=config",
+  "+test=reset",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=random +seed=4",
+]
