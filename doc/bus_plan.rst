@@ -182,11 +182,27 @@ channels on M5 and M7.
      - as run 12 (not a new attempt; the arbiter loop's run of record)
      - 81.3%
      - 74.3%
+   * - 15
+     - as run 14 (not a new attempt; a run of record on a new machine)
+     - 81.2%
+     - 73.7%
 
-Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12 and 14 from their
-final databases. The op bus misses the rule after these three attempts, and stays a listed miss. The rest of both
-buses lies on M2 to M4: in run 14, 13.1 mm of the fill's 115.2 mm on M3, where the line-buffer flops' pins are
-reached, and 7.7 mm of the op's 44.9 mm on M4, the layer of the buffer macros' pins.
+Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12, 14 and 15 from
+their final databases. The op bus misses the rule after these three attempts, and stays a listed miss. The rest of
+the fill lies on M2 to M4, 13.1 mm of its 114.9 mm on M3 in run 15, where the line-buffer flops' pins are reached.
+
+The op bus's lower layers are not where earlier records put them. In run 15, 7.4 of its 45.0 mm lie on M4, and 5.0
+mm of that on its 100 longest nets: the outputs of the decoded-op inverters (``u_decode`` INVx3, ``op0[k]`` and
+``op1[k]``), each of which crosses the north band from about x = 12 um to x = 222 um to the write selects of all
+four slices. Only 0.3 mm of M4 lies on the nets from the macros' read data pins. The first global route puts these
+nets on M5 and M6, as the bus layers ask. After repair they come back on M3 and M4 (``op1[16]``: 161 um of M4 in
+216 um), so the routes that repair makes as it goes do not keep the bus layers. Three scratch copies of the
+global-route stage, run on run 15's tree and not committed, did not cure it. Reconnecting each bus net before the
+incremental route left ``op1[16]``'s guide as it was, and so did keeping the bus nets on the clock's layers
+through repair. A full route after repair put ``op1[16]`` back on M5 and M6 but moved other op nets down, and cost
+32 ps of setup and of hold at global route. The op bus's guides had 81.8%, 81.5% and 81.8% on M5 to M7 in the
+three, against 81.8% in run 15's own guides, so none was worth a routed run. That figure sums the guide boxes of
+the nets listed before global route, and reads higher than the routed share (73.7% in run 15).
 
 How the nets are found
 ----------------------

@@ -1,12 +1,65 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is tagged ``v1.0``. It hands the core integrator the block as run 12 built it: ``make signoff`` from a
+Release 1.1
+-----------
+
+Release 1.1 hands the core integrator the block as run 15 built it: ``make signoff`` from a clean checkout of
+commit 967fa99 on the frozen outline, with run 15's views committed at b5c3944. Its design, constraints and flow
+are those of run 14. Every sign-off check passes on its database, and it is not fully signed off, because the op
+bus misses its layer rule (73.7% on M5 to M7 against 80%), a listed miss after three attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - where
+   * - RTL, testbenches, constraints by mode, flow scripts
+     - ``rtl/``, ``tb/``, ``constraints/``, ``flow/``
+   * - LEF abstract, pin order, Liberty at SS, TT and FF, bus plan table
+     - ``views/``, built from run 15's final database by ``make views``; sign-off's ``rebuilt`` check holds each to
+       the one just built
+   * - GDS, netlist, SPEF, SDC by mode
+     - rebuilt by ``make signoff`` and ``make views`` into ``build/flow/views/``, not committed
+   * - integration notes
+     - :doc:`integration`, with run 15's insertion delays (328.8 ps at SS, 236.8 ps at TT, 184.9 ps at FF)
+   * - sign-off figures
+     - ``runs/signoff.csv`` and ``runs/run15_signoff_from_clean_checkout.rst``
+
+The timing models and the IR and power figures rest on typical-only SRAM models and assumed macro powers, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - verdict
+   * - ``make signoff`` (run 15), before its views were committed
+     - SIGNOFF FAIL: 28 passed, lock among them; failed rebuilt (the Liberty models and bus plan table of run 14);
+       own checks: bus-plan failed on the op bus, accept-views rejected the notes' run 14 insertion delays
+   * - ``signoff run`` on run 15's build with its views and notes committed
+     - SIGNOFF PASS: 30 passed, lock and rebuilt among them; mutants 29 of 30 and 18 of 20 with the internal
+       testbench
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS: 30 passed; the mutants count the design's own testbench alone there, 28 of 30 and 18 of 20
+   * - own checks on run 15's build after the commit
+     - ``make accept-views`` accepts the views, ``make accept-views-bad`` rejects all 48 bad cases; the bus plan still fails
+       on the op bus
+
+The open item stands in ``signoff/pending``: the op bus's layers (73.7% on M5 to M7 against 80%), with its cause
+as ``doc/bus_plan.rst`` gives it.
+
+Release 1.0
+-----------
+
+Release 1.0 hands the core integrator the block as run 12 built it: ``make signoff`` from a
 clean checkout on the frozen outline, with the flow of commit cb4fd6c (the checkout was moved there from 84dd733
 before make reached the ECO). It is not signed off.
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +82,8 @@ Contents
 The timing models and the IR and power figures rest on typical-only SRAM models and assumed macro powers, so they
 are estimates.
 
-Verdicts
---------
+Verdicts of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +99,8 @@ Verdicts
    * - ``signoff run --release`` on the same build
      - SIGNOFF FAIL: 28 passed; failed drc and slack, since the release bars allow nothing open
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure and cause: setup at SS (-20.0 ps, the arbiter loop), hold at FF
 (-1.7 ps on one scan input), one DRC marker (V1.S.2), the arbiter loop's own check, the op bus's layers (74.0% on

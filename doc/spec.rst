@@ -345,12 +345,12 @@ last flop of each scan chain: ``scan_in`` reaches the first flop's scan input th
 ``scan_en`` at 0 in mode func leaves that pin's checks in place, so ``u_decode/op1[16]``, the head of chain 3, is
 a port register. The tree keeps every register near the mean, so the stitch does not need to choose the ends.
 
-In run 14 the 56 gates of the netlist became 412 (ICGx1 to ICGx8DC) under 10 balance stages. After the tree the
+In runs 14 and 15 the 56 gates of the netlist became 412 (ICGx1 to ICGx8DC) under 10 balance stages. After the tree the
 registers other than the fetch PC get their clock at 408.8 ps on average at SS (396.2 to 422.7 ps, a spread of
 26.5 ps) and at 192.1 ps at FF (spread 23.8 ps), the fetch PC 40.0 ps after the mean at SS with two delay stages,
 the macro groups lead the register mean by 50.6 to 60.6 ps at FF, and hold repair added 1,441 buffers. On the
-final database sign-off reads a clock slew of 57.95 ps at TT (against 60 ps, on a fill tracker register) and the
-port registers within 13.2 ps of the mean at SS.
+final database of run 15 sign-off reads a clock slew of 56.3 ps at TT (against 60 ps, on a fill tracker register)
+and the port registers within 18.4 ps of the mean at SS (13.2 ps in run 14).
 
 Power grid
 ----------
@@ -368,7 +368,7 @@ check is fed at the core's bump pitch (43.2 um a rail, 16 um pads) in the least 
 10 bumps a rail over the block, each over three straps of its net. Half of run 09's drop lay on M8 and M9, which
 carried the current sideways from the nearest bump column over straps 21.6 um apart. The M8 and M9 straps are
 centred on the die, so each net's outer strap lies within one pitch of every edge, as the integrator's grid
-expects. Run 14 reads 2.17% on VDD and 1.97% on VSS, both worst at the north-west buffer macro. These rest on the
+expects. Runs 14 and 15 read 2.17% on VDD and 1.97% on VSS, both worst at the north-west buffer macro. These rest on the
 assumed macro powers and are estimates.
 
 Timing budgets

@@ -151,6 +151,17 @@ Overflow and DRC are blank until routing.
      - 0
      - 53.8% final
 
+   * - 15
+     - 967fa99
+     - ``make signoff`` from a clean checkout on a new machine: GDS, own checks, full sign-off
+     - +11.8 (sign-off)
+     - 0.00
+     - met, +11.8
+     - +9.9 (FF), +11.9 (SS)
+     - 0
+     - 0
+     - 53.8% final
+
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
 
@@ -173,4 +184,5 @@ Records
    run12_signoff_from_clean_checkout
    run13_arbiter_loop_trials
    run14_signoff_from_clean_checkout
+   run15_signoff_from_clean_checkout
    mutants_survivors

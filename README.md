@@ -6,50 +6,49 @@ Naartjie-IFU is the instruction fetch, decode and buffer unit of one GPU shader 
 one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at the slow corner (SS, 0.63 V,
 100 C). The GPU places 96 copies, one per shader core.
 
-![Routed design, cells coloured by unit](runs/img/run14_routed.png)
+![Routed design, cells coloured by unit](runs/img/run15_routed.png)
 
-*Run 14, the routed design after the timing ECO, fill not drawn (commit f2a384e): macros grey, cells by unit (PC
+*Run 15, the routed design after the timing ECO, fill not drawn (commit 967fa99): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: sign-off passes, one own target open.** Run 14 is `make signoff` from a clean checkout of commit
-f2a384e on the frozen outline, started with an empty build folder and not touched while it ran
-(`runs/run14_signoff_from_clean_checkout.rst`). Every sign-off check on its design passes: setup +15.2 ps at SS,
-hold +8.3 ps at FF, DRC, LVS, IR drop, slew, clocks and the rest. That run ended SIGNOFF FAIL only on three
-pending rows that no longer failed (setup, hold and the V1.S.2 marker, so they had to go) and on `rebuilt`,
-because no views of it were committed yet. With the rows removed and its views committed (commit 704bd39),
-`signoff run` on run 14's build ends **SIGNOFF PASS** (29 passed). The machine that held the build was replaced
-before a run with `--release` had finished, so run 15 repeats the whole run from a clean checkout. Of the project's own checks, all pass except the bus plan: the op bus runs 74.3% of
-its length on M5 to M7 against 80%, a listed miss after three attempts. The requirements count the design as signed
-off only when those scripts pass too, so it is not fully signed off. The best routed database is run 14's, from
-the flow of commit f2a384e.
+**Status: sign-off passes, one own target open, so not fully signed off.** Run 15 is `make signoff` from a clean
+checkout of commit 967fa99 on the frozen outline, started with an empty build folder and not touched while it ran
+(`runs/run15_signoff_from_clean_checkout.rst`). Every sign-off check on its design passes: setup +11.8 ps at SS,
+hold +9.9 ps at FF, DRC, LVS, IR drop, slew, clocks, lock and the rest. The run itself ended SIGNOFF FAIL only on
+`rebuilt`, because this machine routes the same commit differently from the one that built run 14, so its timing
+models differ from the committed ones. With run 15's views committed (commit b5c3944), `signoff run` on run 15's
+build ends **SIGNOFF PASS** (30 passed), and so does `signoff run --release` (`doc/release.rst`, release 1.1). Of the
+project's own checks, all pass except the bus plan: the op bus runs 73.7% of its length on M5 to M7 against 80%,
+a listed miss after three attempts. The requirements count the design as signed off only when those scripts pass
+too, so it is not fully signed off. The best routed database is run 15's, from the flow of commit 967fa99.
 
 ## Targets and results
 
-Figures come from run 14's sign-off (`runs/signoff.csv`) and own checks, unless the row names another source.
+Figures come from run 15's sign-off (`runs/signoff.csv`) and own checks, unless the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, mode func | 1,250 ps at SS | worst setup +15.2 ps at SS (the arbiter loop's `fetch_pc`); +154.9 ps at TT, +216.3 ps at FF | sign-off slack, run 14 |
-| hold, both modes | 0 ps at SS, TT and FF | +19.9 ps at SS, +16.6 ps at TT, +8.3 ps at FF | sign-off slack, run 14 |
-| arbiter loop | 1,000 ps at SS | met with +15.2 ps after routing (arrival 1,326.1 ps against 1,341.3 ps, clock latencies included) | `make arbiter-loop`, run 14 |
-| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | sign-off bench, run 14 |
+| clock, mode func | 1,250 ps at SS | worst setup +11.8 ps at SS (the arbiter loop's `fetch_pc`); +154.8 ps at TT, +216.2 ps at FF | sign-off slack, run 15 |
+| hold, both modes | 0 ps at SS, TT and FF | +11.9 ps at SS, +13.2 ps at TT, +9.9 ps at FF | sign-off slack, run 15 |
+| arbiter loop | 1,000 ps at SS | met with +11.8 ps after routing (arrival 1,332.9 ps against 1,344.7 ps, clock latencies included) | `make arbiter-loop`, run 15 |
+| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | sign-off bench, run 15 |
 | line refill | at most 8 cycles | 7.04 cycles a line | sign-off bench |
 | redirect to first op | at most 7 cycles | 6 | sign-off bench |
 | scheduler request to op | at most 4 cycles | 3 | sign-off bench |
 | feedthrough stages | exactly 2 | 2 | sign-off bench |
-| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.8% on the final database | sign-off goals, `make check-floorplan-final`, run 14 |
-| cells | 39,000 planned | 38,312 synthesized at `NUM_WARPS` 32; 34,721 in the final netlist by sign-off's count (44,878 placed with buffers) | sign-off size, run 14 |
-| SLVT share | at most 25% | 5.97% (the arbiter loop's cells and repair's picks) | `make vt-share-final`, run 14 |
-| scan | every flop on 8 chains within 5% | 7,079 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 14 |
-| static IR drop | at most 3% a rail | 2.17% on VDD, 1.97% on VSS, both at the north-west buffer macro, fed at the stated bump pitch, least favourable alignment | sign-off ir, run 14 |
-| slew at SS | 320 ps | 318.9 ps worst, no pin over | sign-off electrical, run 14 |
-| clock | slew 60 ps at TT, port registers within 62.5 ps | 57.95 ps; port registers within 13.2 ps of the mean at SS; register spread 26.5 ps at SS after the tree, the fetch PC 40.0 ps late on purpose | sign-off clocks, run 14 |
-| fill and op buses on M5 to M7 | at least 80% of length | fill 81.3%, op 74.3% | `make bus-plan`, run 14 |
-| power at TT | not bounded | 91.2 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power, run 14 |
-| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 14 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 14 |
-| mutants | the sign-off's bars | 28 of 30 and 18 of 20 caught; the four survivors are equivalent at the ports | sign-off mutants, `runs/mutants_survivors.rst` |
-| hand-off views | accepted by the integrator's check | accepted; all 48 bad cases rejected | `make accept-views`, run 14 |
+| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.8% on the final database | sign-off goals, `make check-floorplan-final`, run 15 |
+| cells | 39,000 planned | 38,312 synthesized at `NUM_WARPS` 32; 34,721 in the final netlist by sign-off's count (44,746 placed with buffers) | sign-off size, run 15 |
+| SLVT share | at most 25% | 5.99% (the arbiter loop's cells and repair's picks) | `make vt-share-final`, run 15 |
+| scan | every flop on 8 chains within 5% | 7,079 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 15 |
+| static IR drop | at most 3% a rail | 2.17% on VDD, 1.97% on VSS, both at the north-west buffer macro, fed at the stated bump pitch, least favourable alignment | sign-off ir, run 15 |
+| slew at SS | 320 ps | 313.8 ps worst, no pin over | sign-off electrical, run 15 |
+| clock | slew 60 ps at TT, port registers within 62.5 ps | 56.3 ps; port registers within 18.4 ps of the mean at SS; register spread 26.5 ps at SS after the tree, the fetch PC 40.0 ps late on purpose | sign-off clocks, run 15 |
+| fill and op buses on M5 to M7 | at least 80% of length | fill 81.2%, op 73.7% | `make bus-plan`, run 15 |
+| power at TT | not bounded | 91.2 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power, run 15 |
+| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 15 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 15 |
+| mutants | the sign-off's bars | 29 of 30 and 18 of 20 caught with the internal testbench (28 of 30 without it); 22, 99 and 102 survive | sign-off mutants on run 15's build, `runs/mutants_survivors.rst` |
+| hand-off views | accepted by the integrator's check | accepted; all 48 bad cases rejected | `make accept-views`, `make accept-views-bad`, run 15 |
 
 `NUM_WARPS` is at its largest setting, 32, which is the nearest to the planned size, with nothing padded or cut.
 
@@ -70,7 +69,7 @@ reference model and its tests, the RTL, the testbench (twelve runs, every figure
 and 100%), mutants, the four-state reset check, the scan shift simulation of the final netlist, the SLVT share,
 the outline and final utilization, setup and hold in both modes at every corner, the arbiter loop, static IR
 drop, slew and capacitance, clock slew and port skew, equivalence, DRC, LVS, routing, the fill bus's layers, the
-hand-off views and their acceptance, and `make signoff` from a clean checkout (run 14). Since run 12:
+hand-off views and their acceptance, and `make signoff` from a clean checkout (runs 14 and 15). Since run 12:
 
 - the PC table forms its own copy of the arbiter's select, so the arbiter's 17 loads stay off the row selects,
   and the fetch PC register is clocked 40 ps after the register mean from its own paths' slack (LR-2; the loop
@@ -84,25 +83,33 @@ hand-off views and their acceptance, and `make signoff` from a clean checkout (r
 - the M8 and M9 straps are centred on the die, so each net's outer strap lies within one pitch of every edge, as
   the integrator's acceptance requires (IR drop 2.31% and 2.20% to 2.17% and 1.97%);
 - the bench takes a table read in every grade with PCs apart in bits 47:33; before it, a PC mux reading the wrong
-  grade in those bits passed every run.
+  grade in those bits passed every run;
+- a second testbench checks the buffer macros' accesses, the epochs after reset and the arbiter's slot flags from
+  inside the design, and catches mutant 26 (an idle macro read), so the mutants rose from 28 to 29 of 30.
 
 Open:
 
-- The op bus runs 74.3% of its length on M5 to M7 against 80%, after three attempts (run 08's probe, runs 11 and
-  12), with its row in `signoff/pending`. 7.7 of its 44.9 mm lie on M4 at the buffer macros' data pins, which the
-  router reaches sideways. `make bus-plan` fails on it, so `make signoff` fails its own checks.
-- The four surviving mutants (22, 26, 99 and 102) are equivalent at the ports (`runs/mutants_survivors.rst`); they
-  stay listed in every mutants run, and the check passes.
-- Thin margins on run 14's database: clock slew 57.95 ps at TT against 60 ps (a fill tracker register), data
-  slew 318.9 ps at SS against 320 ps, and hold +8.3 ps at FF. The flow's port timing uses one reference register
-  for all corners, where sign-off picks one per corner, so the flow's input hold at FF can differ from sign-off's
-  by about 12 ps either way (run 12's `scan_in[7]`).
-- In `make signoff`, the views are built from the run's own database, so `rebuilt` fails until they are
-  committed. A run from a clean checkout therefore ends SIGNOFF FAIL on `rebuilt` whenever its database differs
-  from the last committed one; the verdict above comes from `signoff run` on run 14's build once its views were
-  committed.
-- The sign-off's lock comparison needs the specification's lock beside the checkout, so the run from the clean
-  clone under `/var/cache` reports it as not applicable; the run from the working checkout compares it.
+- The op bus runs 73.7% of its length on M5 to M7 against 80% (run 15), after three attempts (run 08's probe, runs
+  11 and 12), with its row in `signoff/pending`. `make bus-plan` fails on it, so `make signoff` fails its own
+  checks. Run 15 shows where the rest lies: 5.0 of its 7.4 mm on M4 are on the 100 decoded-op inverter nets that
+  cross the north band to all four slices. The first global route keeps them on M5 and M6, and the routes made
+  inside repair bring them down. Three scratch trials of the global-route stage did not cure it
+  (`doc/bus_plan.rst`). Earlier records put that M4 at the buffer macros' pins, which was wrong.
+- Mutants 22, 99 and 102 survive sign-off. 22 and 102 are caught by the internal testbench on the RTL, but
+  sign-off's mutated netlist is flat, so the checks that name their registers cannot run there; 99's condition
+  is never reached (`runs/mutants_survivors.rst`). The extra testbench does not count at a release, where the
+  figure is 28 of 30.
+- The same commit and thread count gave different routed databases on two machines (runs 14 and 15 agree up to
+  the clock tree and differ from the first global route on). `make signoff` builds the views from its own
+  database, so `rebuilt` fails whenever the database differs from the committed one, as in runs 14 and 15; the
+  verdicts above come from `signoff run` once the run's views were committed. The step that first differs has not
+  been found.
+- Thin margins on run 15's database: clock slew 56.3 ps at TT against 60 ps (a fill tracker register), data slew
+  313.8 ps at SS against 320 ps, and hold +9.9 ps at FF. The flow's port timing uses one reference register for
+  all corners, where sign-off picks one per corner, so the flow's input hold at FF can differ from sign-off's by
+  about 12 ps either way (run 12's `scan_in[7]`).
+- The integrator's check holds the Liberty models' insertion delays to the figures in `doc/integration.rst`, so
+  the notes must be brought to each new run of record before its views are accepted.
 
 ## Building
 
