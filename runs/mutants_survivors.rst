@@ -174,6 +174,10 @@ warp vector is all ones too, so the first edge, before reset acts, already carri
 to 0. A monitor in a scratch copy of the testbench counted 485 single-op writes over the 12 runs, all at an even
 write pointer, so 99's condition was not reached.
 
+The full sign-off on run 15's build (``run15_signoff.txt``) gives the same: 29 of 30 and 18 of 20, with mutant 11
+(a data macro's address bit inverted at every access) set aside by sign-off's rule and redrawn, and 22, 99 and 102
+surviving. With ``--release``, where only the port testbench counts, it reads 28 of 30 and 18 of 20.
+
 Not done: the invariant behind 22 and 99 (an odd PC means no op of the path is written and at most 7 slots are in
 flight) was argued by hand and checked in simulation, not proved formally. The epoch and arbiter checks do not
 count for sign-off's mutants figures, because they cannot be elaborated on its flat netlist. In a four-state

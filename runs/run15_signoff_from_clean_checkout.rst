@@ -128,5 +128,7 @@ of 30 and 18 of 20 with the internal testbench of commit 01c9281 (``run15_signof
 accepted the views and ``make accept-views-bad`` rejected all 48 bad cases, each for its own reason.
 ``signoff run --release`` on the same build also ended **SIGNOFF PASS** with 30 checks passed.
 
-Not done: no second run of the same commit was made on this machine, so whether the flow repeats itself on one
-machine at a fixed thread count is not known from this run.
+The global-route stage was run a second time on run 15's clock-tree database, on the same machine at 12 threads,
+into a scratch build folder. Its guides equal run 15's byte for byte and its figures to the picosecond (-70.9 ps
+before repair, +7.4 ps and hold +8.4 ps after), so that stage repeats on one machine. Not done: the other stages
+were not repeated, and the step at which runs 14 and 15 part was not found.

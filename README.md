@@ -15,12 +15,13 @@ table orange, arbiter red, redirect brown, cache green, fill blue, decode purple
 checkout of commit 967fa99 on the frozen outline, started with an empty build folder and not touched while it ran
 (`runs/run15_signoff_from_clean_checkout.rst`). Every sign-off check on its design passes: setup +11.8 ps at SS,
 hold +9.9 ps at FF, DRC, LVS, IR drop, slew, clocks, lock and the rest. The run itself ended SIGNOFF FAIL only on
-`rebuilt`, because this machine routes the same commit differently from the one that built run 14, so its timing
-models differ from the committed ones. With run 15's views committed (commit b5c3944), `signoff run` on run 15's
-build ends **SIGNOFF PASS** (30 passed), and so does `signoff run --release` (`doc/release.rst`, release 1.1). Of the
-project's own checks, all pass except the bus plan: the op bus runs 73.7% of its length on M5 to M7 against 80%,
-a listed miss after three attempts. The requirements count the design as signed off only when those scripts pass
-too, so it is not fully signed off. The best routed database is run 15's, from the flow of commit 967fa99.
+`rebuilt`, because its routed database differs from run 14's (the same commit and thread count, on another
+machine), so its timing models differ from the committed ones. With run 15's views committed (commit b5c3944),
+`signoff run` on run 15's build ends **SIGNOFF PASS** (30 passed), and so does `signoff run --release`
+(`doc/release.rst`, release 1.1). Of the project's own checks, all pass except the bus plan: the op bus runs 73.7%
+of its length on M5 to M7 against 80%, a listed miss after three attempts. The requirements count the design as
+signed off only when those scripts pass too, so it is not fully signed off. The best routed database is run 15's,
+from the flow of commit 967fa99.
 
 ## Targets and results
 
@@ -102,7 +103,8 @@ Open:
 - The same commit and thread count gave different routed databases on two machines (runs 14 and 15 agree up to
   the clock tree and differ from the first global route on). `make signoff` builds the views from its own
   database, so `rebuilt` fails whenever the database differs from the committed one, as in runs 14 and 15; the
-  verdicts above come from `signoff run` once the run's views were committed. The step that first differs has not
+  verdicts above come from `signoff run` once the run's views were committed. The global-route stage repeated
+  byte for byte when run twice on run 15's tree on one machine; the step at which the two machines part has not
   been found.
 - Thin margins on run 15's database: clock slew 56.3 ps at TT against 60 ps (a fill tracker register), data slew
   313.8 ps at SS against 320 ps, and hold +9.9 ps at FF. The flow's port timing uses one reference register for
