@@ -196,7 +196,10 @@ mm of that on its 100 longest nets: the outputs of the decoded-op inverters (``u
 ``op1[k]``), each of which crosses the north band from about x = 12 um to x = 222 um to the write selects of all
 four slices. Only 0.3 mm of M4 lies on the nets from the macros' read data pins. The first global route puts these
 nets on M5 and M6, as the bus layers ask. After repair they come back on M3 and M4 (``op1[16]``: 161 um of M4 in
-216 um), so the routes that repair makes as it goes do not keep the bus layers. Three scratch copies of the
+216 um). Guides written after each step of a scratch copy of the stage show where: ``op1[16]`` is still on M5 and
+M6 after the first route and after ``repair_design``, and on M3 and M4 after the incremental route that follows,
+although the bus nets carry the clock's layer range at that point. The incremental route thus takes up a changed
+net again without that range. Three scratch copies of the
 global-route stage, run on run 15's tree and not committed, did not cure it. Reconnecting each bus net before the
 incremental route left ``op1[16]``'s guide as it was, and so did keeping the bus nets on the clock's layers
 through repair. A full route after repair put ``op1[16]`` back on M5 and M6 but moved other op nets down, and cost
