@@ -201,8 +201,9 @@ M6 after the first route and after ``repair_design``, and on M3 and M4 after the
 although the bus nets carry the clock's layer range at that point. The incremental route thus takes up a changed
 net again without that range. Three scratch copies of the
 global-route stage, run on run 15's tree and not committed, did not cure it. Reconnecting each bus net before the
-incremental route left ``op1[16]``'s guide as it was, and so did keeping the bus nets on the clock's layers
-through repair. A full route after repair put ``op1[16]`` back on M5 and M6 but moved other op nets down, and cost
+incremental route left ``op1[16]``'s guide as it was, even with the signal layers narrowed to M5 to M7 for that
+route, so a reconnected net is not routed again. Keeping the bus nets on the clock's layers through repair left
+the same guide too. A full route after repair put ``op1[16]`` back on M5 and M6 but moved other op nets down, and cost
 32 ps of setup and of hold at global route. The op bus's guides had 81.8%, 81.5% and 81.8% on M5 to M7 in the
 three, against 81.8% in run 15's own guides, so none was worth a routed run. That figure sums the guide boxes of
 the nets listed before global route, and reads higher than the routed share (73.7% in run 15).
