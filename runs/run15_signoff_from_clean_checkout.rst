@@ -130,5 +130,13 @@ accepted the views and ``make accept-views-bad`` rejected all 48 bad cases, each
 
 The global-route stage was run a second time on run 15's clock-tree database, on the same machine at 12 threads,
 into a scratch build folder. Its guides equal run 15's byte for byte and its figures to the picosecond (-70.9 ps
-before repair, +7.4 ps and hold +8.4 ps after), so that stage repeats on one machine. Not done: the other stages
-were not repeated, and the step at which runs 14 and 15 part was not found.
+before repair, +7.4 ps and hold +8.4 ps after), so that stage repeats on one machine.
+
+Run 16, ``make signoff`` from a clean checkout of 8367bb7 on the same machine (no change to the design or flow),
+read -14.7 ps before repair at global route, as run 14 did, not run 15's -70.9 ps. Its databases equal run 15's
+byte for byte up to placement (``1_synth.v`` to ``3_place.odb``). After the clock tree the two differ only in the
+orientation of three flops of ``u_fill/g_buffer[1]`` (``beat_q[147]``, ``beat_q[149]`` and ``beat_q[146]``:
+MY against R0 and MX against R180), a mirroring about the y axis that only ``optimize_mirroring`` makes, at the
+end of the tree stage. So the tree stage does not repeat itself, and a three-flop change swings the first global
+route by 56 ps. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
+difference; whether the installed build has it was not checked.

@@ -100,12 +100,16 @@ Open:
   sign-off's mutated netlist is flat, so the checks that name their registers cannot run there; 99's condition
   is never reached (`runs/mutants_survivors.rst`). The extra testbench does not count at a release, where the
   figure is 28 of 30.
-- The same commit and thread count gave different routed databases on two machines (runs 14 and 15 agree up to
-  the clock tree and differ from the first global route on). `make signoff` builds the views from its own
+- The flow does not repeat itself exactly. Runs 15 and 16 (the latter started at 16:31 from a clean checkout of
+  8367bb7 on the same machine, with no change to the design or flow) have byte-equal databases up to placement,
+  and after the clock tree differ only in the orientation of three line-buffer flops (R0 against MY, MX against
+  R180), which `optimize_mirroring` at the end of the tree stage sets. Global route then reads -70.9 ps before
+  repair in run 15 and -14.7 ps in runs 14 and 16. The global-route stage itself repeated byte for byte on run
+  15's tree. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
+  difference; whether the installed build has it was not checked. `make signoff` builds the views from its own
   database, so `rebuilt` fails whenever the database differs from the committed one, as in runs 14 and 15; the
-  verdicts above come from `signoff run` once the run's views were committed. The global-route stage repeated
-  byte for byte when run twice on run 15's tree on one machine; the step at which the two machines part has not
-  been found.
+  verdicts above come from `signoff run` once the run's views were committed. The next step is to leave out
+  `optimize_mirroring` in the tree stage and show two runs equal.
 - Thin margins on run 15's database: clock slew 56.3 ps at TT against 60 ps (a fill tracker register), data slew
   313.8 ps at SS against 320 ps, and hold +9.9 ps at FF. The flow's port timing uses one reference register for
   all corners, where sign-off picks one per corner, so the flow's input hold at FF can differ from sign-off's by
