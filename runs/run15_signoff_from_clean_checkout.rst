@@ -140,3 +140,7 @@ MY against R0 and MX against R180), a mirroring about the y axis that only ``opt
 end of the tree stage. So the tree stage does not repeat itself, and a three-flop change swings the first global
 route by 56 ps. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
 difference; whether the installed build has it was not checked.
+
+Two copies of the tree stage without ``optimize_mirroring``, each in a scratch clone from run 15's placement at 2
+threads, gave byte-equal databases, with a register spread of 24.1 ps at SS and 1,441 hold buffers. The control,
+the stage with the mirroring run twice at the same thread count, was not run, and the change is not in the flow.

@@ -108,8 +108,10 @@ Open:
   15's tree. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
   difference; whether the installed build has it was not checked. `make signoff` builds the views from its own
   database, so `rebuilt` fails whenever the database differs from the committed one, as in runs 14 and 15; the
-  verdicts above come from `signoff run` once the run's views were committed. The next step is to leave out
-  `optimize_mirroring` in the tree stage and show two runs equal.
+  verdicts above come from `signoff run` once the run's views were committed. Two tree stages without
+  `optimize_mirroring`, run from run 15's placement in scratch clones at 2 threads each, gave byte-equal
+  databases (register spread 24.1 ps at SS, 1,441 hold buffers). The change is not adopted yet, because it needs
+  a run of record of its own; the control, two tree stages with the mirroring at 2 threads, was not run.
 - Thin margins on run 15's database: clock slew 56.3 ps at TT against 60 ps (a fill tracker register), data slew
   313.8 ps at SS against 320 ps, and hold +9.9 ps at FF. The flow's port timing uses one reference register for
   all corners, where sign-off picks one per corner, so the flow's input hold at FF can differ from sign-off's by
