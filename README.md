@@ -70,7 +70,8 @@ reference model and its tests, the RTL, the testbench (twelve runs, every figure
 and 100%), mutants, the four-state reset check, the scan shift simulation of the final netlist, the SLVT share,
 the outline and final utilization, setup and hold in both modes at every corner, the arbiter loop, static IR
 drop, slew and capacitance, clock slew and port skew, equivalence, DRC, LVS, routing, the fill bus's layers, the
-hand-off views and their acceptance, and `make signoff` from a clean checkout (runs 14 and 15). Since run 12:
+hand-off views and their acceptance. `make signoff` from a clean checkout runs to the end (runs 14 and 15), but
+its own `rebuilt` check stays open, as below. Since run 12:
 
 - the PC table forms its own copy of the arbiter's select, so the arbiter's 17 loads stay off the row selects,
   and the fetch PC register is clocked 40 ps after the register mean from its own paths' slack (LR-2; the loop
