@@ -194,12 +194,13 @@ the fill lies on M2 to M4, 13.1 mm of its 114.9 mm on M3 in run 15, where the li
 The op bus's lower layers are not where earlier records put them. In run 15, 7.4 of its 45.0 mm lie on M4, and 5.0
 mm of that on its 100 longest nets: the outputs of the decoded-op inverters (``u_decode`` INVx3, ``op0[k]`` and
 ``op1[k]``), each of which crosses the north band from about x = 12 um to x = 222 um to the write selects of all
-four slices. Only 0.3 mm of M4 lies on the nets from the macros' read data pins. The first global route puts these
-nets on M5 and M6, as the bus layers ask. After repair they come back on M3 and M4 (``op1[16]``: 161 um of M4 in
-216 um). Guides written after each step of a scratch copy of the stage show where: ``op1[16]`` is still on M5 and
-M6 after the first route and after ``repair_design``, and on M3 and M4 after the incremental route that follows,
-although the bus nets carry the clock's layer range at that point. The incremental route thus takes up a changed
-net again without that range. Three scratch copies of the
+four slices. Only 0.3 mm of M4 lies on the nets from the macros' read data pins. Guides written after each step of a
+scratch copy of the stage show two things. The first global route, with the bus nets on the clock's layer range,
+already leaves 2.4 mm of M4 on the 41 longest of these nets (72% of their guides' length on M5 to M7). The
+incremental route after ``repair_design`` raises that to 3.1 mm (65%), although the bus nets still carry the
+clock's range, and ``op1[16]`` moves there from M5 and M6 to M3 and M4 (161 um of M4 in 216 um after routing).
+So the incremental route takes up a changed net again without the range, and the first route does not hold it
+to the range either. Three scratch copies of the
 global-route stage, run on run 15's tree and not committed, did not cure it. Reconnecting each bus net before the
 incremental route left ``op1[16]``'s guide as it was, even with the signal layers narrowed to M5 to M7 for that
 route, so a reconnected net is not routed again. Keeping the bus nets on the clock's layers through repair left
