@@ -206,7 +206,10 @@ incremental route left ``op1[16]``'s guide as it was, even with the signal layer
 route, so a reconnected net is not routed again. Keeping the bus nets on the clock's layers through repair left
 the same guide too. A full route after repair put ``op1[16]`` back on M5 and M6 but moved other op nets down, and cost
 32 ps of setup and of hold at global route. The op bus's guides had 81.8%, 81.5% and 81.8% on M5 to M7 in the
-three, against 81.8% in run 15's own guides, so none was worth a routed run. That figure sums the guide boxes of
+three, against 81.8% in run 15's own guides, so none was worth a routed run. A fourth, the full route after
+repair followed by a second setup and hold repair and an incremental route, ended at +19.3 ps of setup and +10.0
+ps of hold at global route (run 15: +7.4 ps and +8.4 ps) and brought the 41 longest op nets back to 72.6% on M5
+to M7, but left the whole op bus's guides at 83.7% against 83.9%, so its routed share is not known to gain. That figure sums the guide boxes of
 the nets listed before global route, and reads higher than the routed share (73.7% in run 15).
 
 How the nets are found
