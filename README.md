@@ -95,7 +95,7 @@ Open:
   11 and 12), with its row in `signoff/pending`. `make bus-plan` fails on it, so `make signoff` fails its own
   checks. Run 15 shows where the rest lies: 5.0 of its 7.4 mm on M4 are on the 100 decoded-op inverter nets that
   cross the north band to all four slices. The first global route leaves 2.4 mm of M4 on the 41 longest of them, and
-  the incremental route after repair raises it to 3.1 mm, moving `op1[16]` wholly onto M3 and M4. Three scratch trials of the global-route stage did not cure it
+  the incremental route after repair raises it to 3.1 mm, moving `op1[16]` wholly onto M3 and M4. Four scratch trials of the global-route stage did not cure it
   (`doc/bus_plan.rst`). Earlier records put that M4 at the buffer macros' pins, which was wrong.
 - Mutants 22, 99 and 102 survive sign-off. 22 and 102 are caught by the internal testbench on the RTL, but
   sign-off's mutated netlist is flat, so the checks that name their registers cannot run there; 99's condition
