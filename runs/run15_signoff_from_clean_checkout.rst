@@ -138,7 +138,9 @@ byte for byte up to placement (``1_synth.v`` to ``3_place.odb``). After the cloc
 orientation of three flops of ``u_fill/g_buffer[1]`` (``beat_q[147]``, ``beat_q[149]`` and ``beat_q[146]``:
 MY against R0 and MX against R180), a mirroring about the y axis that only ``optimize_mirroring`` makes, at the
 end of the tree stage. So the tree stage does not repeat itself, and a three-flop change swings the first global
-route by 56 ps. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
+route by 56 ps. Run 16 then followed run 14 exactly as far as it got: +12.8 ps of setup and +9.7 ps of hold after
+repair at global route, and in the ECO setup +15.2 ps with hold +5.3 ps at FF before and +10.0 ps after. It was
+stopped with the session after the ECO. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
 difference; whether the installed build has it was not checked.
 
 Two copies of the tree stage without ``optimize_mirroring``, each in a scratch clone from run 15's placement at 2
