@@ -139,8 +139,9 @@ orientation of three flops of ``u_fill/g_buffer[1]`` (``beat_q[147]``, ``beat_q[
 MY against R0 and MX against R180), a mirroring about the y axis that only ``optimize_mirroring`` makes, at the
 end of the tree stage. So the tree stage does not repeat itself, and a three-flop change swings the first global
 route by 56 ps. Run 16 then followed run 14 exactly as far as it got: +12.8 ps of setup and +9.7 ps of hold after
-repair at global route, and in the ECO setup +15.2 ps with hold +5.3 ps at FF before and +10.0 ps after. It was
-stopped with the session after the ECO. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
+repair at global route, and in the ECO setup +15.2 ps with hold +5.3 ps at FF before and +10.0 ps after. Its final
+arbiter loop read +15.2 ps and its SS and TT timing models are byte-equal to run 14's (commit 704bd39), so the
+other machine is not the cause. It was stopped with the session while its FF model was being written. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
 difference; whether the installed build has it was not checked.
 
 Two copies of the tree stage without ``optimize_mirroring``, each in a scratch clone from run 15's placement at 2

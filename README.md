@@ -106,7 +106,8 @@ Open:
   and after the clock tree differ only in the orientation of three line-buffer flops (R0 against MY, MX against
   R180), which `optimize_mirroring` at the end of the tree stage sets. Global route then reads -70.9 ps before
   repair in run 15 and -14.7 ps in runs 14 and 16, and run 16's ECO reads run 14's figures exactly (setup +15.2
-  ps, hold +5.3 ps at FF before and +10.0 ps after). The global-route stage itself repeated byte for byte on run
+  ps, hold +5.3 ps at FF before and +10.0 ps after). Its SS and TT models are byte-equal to run 14's (commit
+  704bd39), so the two machines give the same results and the two outcomes come from the mirroring. The global-route stage itself repeated byte for byte on run
   15's tree. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
   difference; whether the installed build has it was not checked. `make signoff` builds the views from its own
   database, so `rebuilt` fails whenever the database differs from the committed one, as in runs 14 and 15; the
