@@ -39,9 +39,8 @@ in the design, constraints or scripts differs.
      - arbiter loop +11.8 ps against its bound (arrival 1,332.9 ps, required 1,344.7 ps)
 
 Up to the clock tree every figure equals run 14's. From the first global route on they differ: run 14 read -14.7
-ps before repair and +12.8 ps after, run 15 -70.9 ps and +7.4 ps. The same commit and thread count therefore give
-a different routed database on this machine, and with it different timing models. We have not found which step
-first differs, since run 14's build is gone.
+ps before repair and +12.8 ps after, run 15 -70.9 ps and +7.4 ps. The same commit and thread count therefore gave a different
+routed database, and with it different timing models. Run 16 below shows where the runs part.
 
 The worst setup path is the arbiter loop, as in run 14: ``u_arb/grade_q[108]`` through the grade select and the
 PC table's row mux to ``u_pc/fetch_pc[27]``::
