@@ -15,8 +15,8 @@ table orange, arbiter red, redirect brown, cache green, fill blue, decode purple
 checkout of commit 967fa99 on the frozen outline, started with an empty build folder and not touched while it ran
 (`runs/run15_signoff_from_clean_checkout.rst`). Every sign-off check on its design passes: setup +11.8 ps at SS,
 hold +9.9 ps at FF, DRC, LVS, IR drop, slew, clocks, lock and the rest. The run itself ended SIGNOFF FAIL only on
-`rebuilt`, because its routed database differs from run 14's (the same commit and thread count, on another
-machine), so its timing models differ from the committed ones. With run 15's views committed (commit b5c3944),
+`rebuilt`, because its routed database differs from run 14's (the tree stage's mirroring does not repeat itself,
+see Open), so its timing models differ from the committed ones. With run 15's views committed (commit b5c3944),
 `signoff run` on run 15's build ends **SIGNOFF PASS** (30 passed), and so does `signoff run --release`
 (`doc/release.rst`, release 1.1). Of the project's own checks, all pass except the bus plan: the op bus runs 73.7%
 of its length on M5 to M7 against 80%, a listed miss after three attempts. The requirements count the design as
