@@ -580,8 +580,11 @@ report_worst_slack -min
 report_tns
 
 # Legalize
+# No optimize_mirroring here: after the tree it chose the orientation of
+# three line-buffer flops differently in two runs of the same inputs (runs 15
+# and 16, byte-equal through placement), and that alone moved setup at global
+# route from -14.7 to -70.9 ps. Two tree stages without it were byte-equal.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Clock tree record
