@@ -162,6 +162,18 @@ Overflow and DRC are blank until routing.
      - 0
      - 53.8% final
 
+   * - 17
+     - 2af58b1
+     - ``make signoff`` from a clean checkout, tree stage without ``optimize_mirroring``: GDS, own checks, full
+       sign-off
+     - +13.7 (sign-off)
+     - 0.00
+     - met, +13.7
+     - +8.8 (FF), +22.8 (SS)
+     - 0
+     - 0
+     - 53.9% final
+
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
 
@@ -185,4 +197,5 @@ Records
    run13_arbiter_loop_trials
    run14_signoff_from_clean_checkout
    run15_signoff_from_clean_checkout
+   run17_signoff_from_clean_checkout
    mutants_survivors
