@@ -186,9 +186,17 @@ channels on M5 and M7.
      - as run 14 (not a new attempt; a run of record on a new machine)
      - 81.2%
      - 73.7%
+   * - 17
+     - as run 15, with the tree stage no longer mirroring cells (not a bus attempt; a run of record)
+     - 79.8%
+     - 75.6%
 
-Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12, 14 and 15 from
-their final databases. The op bus misses the rule after these three attempts, and stays a listed miss. The rest of
+Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12, 14, 15 and 17
+from their final databases. The op bus misses the rule after these three attempts, and stays a listed miss. In
+run 17 the fill bus misses it too, by 0.2 points: the tree stage no longer calls ``optimize_mirroring``, so that
+it repeats, and repair at global route then found 644 hold endpoints against run 15's 309. The fill bus carries
+539 hold cells against 451, and 2.2 mm more of its length on M2 to M4 (117.5 mm in all, against 114.9 mm). No
+attempt has been made on it since; it is listed in ``signoff/pending`` with the op bus. The rest of
 the fill lies on M2 to M4, 13.1 mm of its 114.9 mm on M3 in run 15, where the line-buffer flops' pins are reached.
 
 The op bus's lower layers are not where earlier records put them. In run 15, 7.4 of its 45.0 mm lie on M4, and 5.0

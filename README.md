@@ -6,50 +6,53 @@ Naartjie-IFU is the instruction fetch, decode and buffer unit of one GPU shader 
 one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at the slow corner (SS, 0.63 V,
 100 C). The GPU places 96 copies, one per shader core.
 
-![Routed design, cells coloured by unit](runs/img/run15_routed.png)
+![Routed design, cells coloured by unit](runs/img/run17_routed.png)
 
-*Run 15, the routed design after the timing ECO, fill not drawn (commit 967fa99): macros grey, cells by unit (PC
+*Run 17, the routed design after the timing ECO, fill not drawn (commit 2af58b1): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: sign-off passes, one own target open, so not fully signed off.** Run 15 is `make signoff` from a clean
-checkout of commit 967fa99 on the frozen outline, started with an empty build folder and not touched while it ran
-(`runs/run15_signoff_from_clean_checkout.rst`). Every sign-off check on its design passes: setup +11.8 ps at SS,
-hold +9.9 ps at FF, DRC, LVS, IR drop, slew, clocks, lock and the rest. The run itself ended SIGNOFF FAIL only on
-`rebuilt`, because its routed database differs from run 14's (the tree stage's mirroring does not repeat itself,
-see Open), so its timing models differ from the committed ones. With run 15's views committed (commit b5c3944),
-`signoff run` on run 15's build ends **SIGNOFF PASS** (30 passed), and so does `signoff run --release`
-(`doc/release.rst`, release 1.1). Of the project's own checks, all pass except the bus plan: the op bus runs 73.7%
-of its length on M5 to M7 against 80%, a listed miss after three attempts. The requirements count the design as
-signed off only when those scripts pass too, so it is not fully signed off. The best routed database is run 15's,
-from the flow of commit 967fa99.
+**Status: sign-off passes on run 17's build; two own targets open, so not fully signed off.** Run 17 is `make
+signoff` from a clean checkout of commit 2af58b1 on the frozen outline, started with an empty build folder and not
+touched while it ran (`runs/run17_signoff_from_clean_checkout.rst`). Its flow differs from run 15's in one step:
+the clock-tree stage no longer calls `optimize_mirroring`, whose choice did not repeat between runs of the same
+inputs. Every sign-off check on its design passes: setup +13.7 ps at SS, hold +8.8 ps at FF, DRC, LVS, IR drop,
+slew, clocks, lock and the rest. The run itself ended SIGNOFF FAIL only on `rebuilt`, because the committed views
+were run 15's. Run 17's views, figures and notes are committed at ed34945, and run 18, `make signoff` from a clean
+checkout of that commit, tests whether the whole flow now repeats, so that `make signoff` passes `rebuilt` in one
+go; its result is in the run record once it ends. Of the project's own checks, all pass except the bus plan: the
+fill bus runs 79.8% and the op bus 75.6% of their length on M5 to M7 against 80%. The op bus is a listed miss
+after three attempts; the fill bus passed in run 15 (81.2%) and fell under the rule with the tree-stage change, and
+has had no attempt since. The requirements count the design as signed off only when those scripts pass too, so it
+is not fully signed off. The best routed database is run 17's, from the flow of commit 2af58b1; release 1.1
+(`doc/release.rst`) holds run 15's.
 
 ## Targets and results
 
-Figures come from run 15's sign-off (`runs/signoff.csv`) and own checks, unless the row names another source.
+Figures come from run 17's sign-off (`runs/signoff.csv`) and own checks, unless the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, mode func | 1,250 ps at SS | worst setup +11.8 ps at SS (the arbiter loop's `fetch_pc`); +154.8 ps at TT, +216.2 ps at FF | sign-off slack, run 15 |
-| hold, both modes | 0 ps at SS, TT and FF | +11.9 ps at SS, +13.2 ps at TT, +9.9 ps at FF | sign-off slack, run 15 |
-| arbiter loop | 1,000 ps at SS | met with +11.8 ps after routing (arrival 1,332.9 ps against 1,344.7 ps, clock latencies included) | `make arbiter-loop`, run 15 |
-| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | sign-off bench, run 15 |
-| line refill | at most 8 cycles | 7.04 cycles a line | sign-off bench |
-| redirect to first op | at most 7 cycles | 6 | sign-off bench |
-| scheduler request to op | at most 4 cycles | 3 | sign-off bench |
-| feedthrough stages | exactly 2 | 2 | sign-off bench |
-| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.8% on the final database | sign-off goals, `make check-floorplan-final`, run 15 |
-| cells | 39,000 planned | 38,312 synthesized at `NUM_WARPS` 32; 34,721 in the final netlist by sign-off's count (44,746 placed with buffers) | sign-off size, run 15 |
-| SLVT share | at most 25% | 5.99% (the arbiter loop's cells and repair's picks) | `make vt-share-final`, run 15 |
-| scan | every flop on 8 chains within 5% | 7,079 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 15 |
-| static IR drop | at most 3% a rail | 2.17% on VDD, 1.97% on VSS, both at the north-west buffer macro, fed at the stated bump pitch, least favourable alignment | sign-off ir, run 15 |
-| slew at SS | 320 ps | 313.8 ps worst, no pin over | sign-off electrical, run 15 |
-| clock | slew 60 ps at TT, port registers within 62.5 ps | 56.3 ps; port registers within 18.4 ps of the mean at SS; register spread 26.5 ps at SS after the tree, the fetch PC 40.0 ps late on purpose | sign-off clocks, run 15 |
-| fill and op buses on M5 to M7 | at least 80% of length | fill 81.2%, op 73.7% | `make bus-plan`, run 15 |
-| power at TT | not bounded | 91.2 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power, run 15 |
-| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 15 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 15 |
-| mutants | the sign-off's bars | 29 of 30 and 18 of 20 caught with the internal testbench (28 of 30 without it); 22, 99 and 102 survive | sign-off mutants on run 15's build, `runs/mutants_survivors.rst` |
-| hand-off views | accepted by the integrator's check | accepted; all 48 bad cases rejected | `make accept-views`, `make accept-views-bad`, run 15 |
+| clock, mode func | 1,250 ps at SS | worst setup +13.7 ps at SS (the arbiter loop's `fetch_pc`); +149.9 ps at TT, +210.5 ps at FF | sign-off slack, run 17 |
+| hold, both modes | 0 ps at SS, TT and FF | +22.8 ps at SS, +16.5 ps at TT, +8.8 ps at FF | sign-off slack, run 17 |
+| arbiter loop | 1,000 ps at SS | met with +13.7 ps after routing (arrival 1,328.7 ps against 1,342.4 ps, clock latencies included) | `make arbiter-loop`, run 17 |
+| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | sign-off bench, run 17 |
+| line refill | at most 8 cycles | 7.04 cycles a line | sign-off bench, run 17 |
+| redirect to first op | at most 7 cycles | 6 | sign-off bench, run 17 |
+| scheduler request to op | at most 4 cycles | 3 | sign-off bench, run 17 |
+| feedthrough stages | exactly 2 | 2 | sign-off bench, run 17 |
+| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.9% on the final database | sign-off goals, `make check-floorplan-final`, run 17 |
+| cells | 39,000 planned | 38,312 synthesized at `NUM_WARPS` 32; 34,721 in the final netlist by sign-off's count (45,152 placed with buffers) | sign-off size, run 17 |
+| SLVT share | at most 25% | 5.94% (the arbiter loop's cells and repair's picks) | `make vt-share-final`, run 17 |
+| scan | every flop on 8 chains within 5% | 7,079 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 17 |
+| static IR drop | at most 3% a rail | 2.17% on VDD, 1.97% on VSS, both at the north-west buffer macro, fed at the stated bump pitch, least favourable alignment | sign-off ir, run 17 |
+| slew at SS | 320 ps | 308.9 ps worst, no pin over | sign-off electrical, run 17 |
+| clock | slew 60 ps at TT, port registers within 62.5 ps | 58.4 ps; port registers within 31.6 ps of the mean at SS; register spread 24.1 ps at SS after the tree, the fetch PC 40.0 ps late on purpose | sign-off clocks, run 17 |
+| fill and op buses on M5 to M7 | at least 80% of length | **fill 79.8%, op 75.6% (both missed)** | `make bus-plan`, run 17 |
+| power at TT | not bounded | 91.3 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power, run 17 |
+| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 17 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 17 |
+| mutants | the sign-off's bars | 29 of 30 and 18 of 20 caught with the internal testbench (28 of 30 without it); 22, 99 and 102 survive | sign-off mutants, run 17; `runs/mutants_survivors.rst` |
+| hand-off views | accepted by the integrator's check | accepted once the notes carried run 17's insertion delays (commit ed34945) | `make accept-views`, run 17 |
 
 `NUM_WARPS` is at its largest setting, 32, which is the nearest to the planned size, with nothing padded or cut.
 
@@ -69,9 +72,8 @@ Closed: the specification, interface and integration notes (`doc/`), the review 
 reference model and its tests, the RTL, the testbench (twelve runs, every figure within its bound), coverage (100%
 and 100%), mutants, the four-state reset check, the scan shift simulation of the final netlist, the SLVT share,
 the outline and final utilization, setup and hold in both modes at every corner, the arbiter loop, static IR
-drop, slew and capacitance, clock slew and port skew, equivalence, DRC, LVS, routing, the fill bus's layers, the
-hand-off views and their acceptance. `make signoff` from a clean checkout runs to the end (runs 14 and 15), but
-its own `rebuilt` check stays open, as below. Since run 12:
+drop, slew and capacitance, clock slew and port skew, equivalence, DRC, LVS, routing, the hand-off views and their
+acceptance. `make signoff` from a clean checkout runs to the end (runs 14, 15 and 17). Since run 12:
 
 - the PC table forms its own copy of the arbiter's select, so the arbiter's 17 loads stay off the row selects,
   and the fetch PC register is clocked 40 ps after the register mean from its own paths' slack (LR-2; the loop
@@ -87,36 +89,35 @@ its own `rebuilt` check stays open, as below. Since run 12:
 - the bench takes a table read in every grade with PCs apart in bits 47:33; before it, a PC mux reading the wrong
   grade in those bits passed every run;
 - a second testbench checks the buffer macros' accesses, the epochs after reset and the arbiter's slot flags from
-  inside the design, and catches mutant 26 (an idle macro read), so the mutants rose from 28 to 29 of 30.
+  inside the design, and catches mutant 26 (an idle macro read), so the mutants rose from 28 to 29 of 30;
+- the clock-tree stage no longer calls `optimize_mirroring` (commit 2af58b1). In runs 15 and 16, byte-equal up to
+  placement, it alone set three line-buffer flops' orientation differently, and global route then read -70.9 ps
+  against -14.7 ps before repair. Without it, the stage gave the same database in run 17 and in two scratch runs
+  at 2 threads; with it, run 16 and two scratch controls at 1 thread agreed and run 15 did not
+  (`runs/run17_signoff_from_clean_checkout.rst`).
 
 Open:
 
-- The op bus runs 73.7% of its length on M5 to M7 against 80% (run 15), after three attempts (run 08's probe, runs
-  11 and 12), with its row in `signoff/pending`. `make bus-plan` fails on it, so `make signoff` fails its own
-  checks. Run 15 shows where the rest lies: 5.0 of its 7.4 mm on M4 are on the 100 decoded-op inverter nets that
-  cross the north band to all four slices. The first global route leaves 2.4 mm of M4 on the 41 longest of them, and
-  the incremental route after repair raises it to 3.1 mm, moving `op1[16]` wholly onto M3 and M4. Four scratch trials of the global-route stage did not cure it
-  (`doc/bus_plan.rst`). Earlier records put that M4 at the buffer macros' pins, which was wrong.
+- The bus plan: the op bus runs 75.6% and the fill bus 79.8% of their length on M5 to M7 against 80% (run 17),
+  with one row in `signoff/pending`. `make bus-plan` fails on both, so `make signoff` fails its own checks. The op
+  bus is a listed miss after three attempts (run 08's probe, runs 11 and 12): most of its lower-layer length lies
+  on the 100 decoded-op inverter nets that cross the north band to all four slices, which the first global route
+  already leaves partly on M4 and the incremental route after repair moves further down; four scratch trials of
+  the global-route stage did not cure it (`doc/bus_plan.rst`). The fill bus passed in run 15 (81.2%) and lost 1.4
+  points with the tree-stage change: repair at global route found 644 hold endpoints against 309, and the fill
+  bus carries 539 hold cells against 451 and 2.2 mm more on M2 to M4. It has had no attempt since.
+- Dropping the mirroring costs wire: the first global route is 2.5% longer (621,131 against 606,136 um), and the
+  final design has 406 more placed cells and 1% more wire than run 15. A mirroring step that repeats (for
+  example one that visits cells in name order) would win that back; none is written yet.
+- Whether the whole flow now repeats is run 18's question (a clean checkout of ed34945, which holds run 17's
+  views, at the same thread count). Until it passes `rebuilt` in one go, the `make signoff` clause of closure
+  issue 8 is not shown.
 - Mutants 22, 99 and 102 survive sign-off. 22 and 102 are caught by the internal testbench on the RTL, but
   sign-off's mutated netlist is flat, so the checks that name their registers cannot run there; 99's condition
   is never reached (`runs/mutants_survivors.rst`). The extra testbench does not count at a release, where the
   figure is 28 of 30.
-- The flow does not repeat itself exactly. Runs 15 and 16 (the latter started at 16:31 from a clean checkout of
-  8367bb7 on the same machine, with no change to the design or flow, stopped with the session after its ECO) have byte-equal databases up to placement,
-  and after the clock tree differ only in the orientation of three line-buffer flops (R0 against MY, MX against
-  R180), which `optimize_mirroring` at the end of the tree stage sets. Global route then reads -70.9 ps before
-  repair in run 15 and -14.7 ps in runs 14 and 16, and run 16's ECO reads run 14's figures exactly (setup +15.2
-  ps, hold +5.3 ps at FF before and +10.0 ps after). Its SS and TT models are byte-equal to run 14's (commit
-  704bd39), so the two machines give the same results and the two outcomes come from the mirroring. The global-route stage itself repeated byte for byte on run
-  15's tree. OpenROAD's pull request "dpl: make optimize_mirroring deterministic" addresses this kind of
-  difference; whether the installed build has it was not checked. `make signoff` builds the views from its own
-  database, so `rebuilt` fails whenever the database differs from the committed one, as in runs 14 and 15; the
-  verdicts above come from `signoff run` once the run's views were committed. Two tree stages without
-  `optimize_mirroring`, run from run 15's placement in scratch clones at 2 threads each, gave byte-equal
-  databases (register spread 24.1 ps at SS, 1,441 hold buffers). The change is not adopted yet, because it needs
-  a run of record of its own; the control, two tree stages with the mirroring at 2 threads, was not run.
-- Thin margins on run 15's database: clock slew 56.3 ps at TT against 60 ps (a fill tracker register), data slew
-  313.8 ps at SS against 320 ps, and hold +9.9 ps at FF. The flow's port timing uses one reference register for
+- Thin margins on run 17's database: clock slew 58.4 ps at TT against 60 ps (a fill tracker register), data slew
+  308.9 ps at SS against 320 ps, and hold +8.8 ps at FF. The flow's port timing uses one reference register for
   all corners, where sign-off picks one per corner, so the flow's input hold at FF can differ from sign-off's by
   about 12 ps either way (run 12's `scan_in[7]`).
 - The integrator's check holds the Liberty models' insertion delays to the figures in `doc/integration.rst`, so
