@@ -97,6 +97,15 @@ placed cells (run 15: 44,746), 6,635 um2 of cells (6,588), 530.8 mm of wire (525
 +9.9 ps), and the fill bus loses 1.4 points of its share on M5 to M7 (below). The placement stages still call
 ``optimize_mirroring``; their databases were byte-equal in runs 15, 16 and 17.
 
+A mirroring step that repeats was tried in scratch (``runs/trials/mirror_cells.tcl``, not in the flow). It visits
+the movable cells in name order and flips each about its y axis where that shortens its nets of up to 40 pins. On
+run 17's tree it flipped 15,601 cells and saved 4,196 um of half-perimeter (``optimize_mirroring`` flipped 17,437
+in run 16 and saved 4,689 um); a second pass added only 133 um. Run twice, it wrote byte-equal databases. The
+global-route stage on its output, in a scratch clone at 2 threads, routed 612,643 um (run 17: 621,131 um, run 16:
+606,056 um), read -50.0 ps before repair and -0.4 ps of setup with +5.5 ps of hold after (run 17: +16.6 ps and
+-20.1 ps, run 16: +12.8 ps and +9.7 ps). It wins back less than half of the wire and ends setup at global route
+worse than either run, so it was not adopted.
+
 Own checks
 ----------
 
@@ -120,7 +129,8 @@ Own checks
    * - ``accept-views``
      - rejected the SS and FF models in the run, because the integration notes gave run 15's insertion delays
        (328.8 ps and 184.9 ps, against 332.2 ps and 188.9 ps). With the notes brought to run 17 (commit
-       ed34945) the views are accepted. LEF, supply pins, pin order and GDS were accepted in the run itself.
+       ed34945) the views are accepted, and ``make accept-views-bad`` rejected all 48 bad cases, each for its own reason. LEF,
+       supply pins, pin order and GDS were accepted in the run itself.
 
 ``scripts/bus_plan.tcl`` on the final database (extracted parasitics), lengths in um, with run 15's in brackets::
 

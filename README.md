@@ -52,7 +52,7 @@ Figures come from run 17's sign-off (`runs/signoff.csv`) and own checks, unless 
 | DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 17 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 17 |
 | mutants | the sign-off's bars | 29 of 30 and 18 of 20 caught with the internal testbench (28 of 30 without it); 22, 99 and 102 survive | sign-off mutants, run 17; `runs/mutants_survivors.rst` |
-| hand-off views | accepted by the integrator's check | accepted once the notes carried run 17's insertion delays (commit ed34945) | `make accept-views`, run 17 |
+| hand-off views | accepted by the integrator's check | accepted once the notes carried run 17's insertion delays (commit ed34945); all 48 bad cases rejected | `make accept-views`, `make accept-views-bad`, run 17 |
 
 `NUM_WARPS` is at its largest setting, 32, which is the nearest to the planned size, with nothing padded or cut.
 
@@ -107,8 +107,9 @@ Open:
   points with the tree-stage change: repair at global route found 644 hold endpoints against 309, and the fill
   bus carries 539 hold cells against 451 and 2.2 mm more on M2 to M4. It has had no attempt since.
 - Dropping the mirroring costs wire: the first global route is 2.5% longer (621,131 against 606,136 um), and the
-  final design has 406 more placed cells and 1% more wire than run 15. A mirroring step that repeats (for
-  example one that visits cells in name order) would win that back; none is written yet.
+  final design has 406 more placed cells and 1% more wire than run 15. A mirroring step that visits cells in name
+  order (`runs/trials/mirror_cells.tcl`, a scratch trial) repeats and wins back less than half of it (612,643 um),
+  and ended setup at global route at -0.4 ps, so it was not adopted.
 - Whether the whole flow now repeats is run 18's question (a clean checkout of ed34945, which holds run 17's
   views, at the same thread count). Until it passes `rebuilt` in one go, the `make signoff` clause of closure
   issue 8 is not shown.
