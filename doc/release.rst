@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 hands the core integrator the block as run 17 built it: ``make signoff`` from a clean checkout of
+commit 2af58b1 on the frozen outline, with run 17's views, recorded figures and notes committed at ed34945. Its
+design and constraints are those of release 1.1. Its flow differs in one step: the clock-tree stage no longer
+calls ``optimize_mirroring``, whose choice did not repeat between runs of the same inputs, so a clean checkout
+of the release is meant to rebuild its views exactly (run 18 tests that). Every sign-off check passes on its
+database, and it is not fully signed off, because both buses miss their layer rule: op 75.6% and fill 79.8% on
+M5 to M7 against 80%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - where
+   * - RTL, testbenches, constraints by mode, flow scripts
+     - ``rtl/``, ``tb/``, ``constraints/``, ``flow/``
+   * - LEF abstract, pin order, Liberty at SS, TT and FF, bus plan table
+     - ``views/``, built from run 17's final database by ``make views``; sign-off's ``rebuilt`` check holds each to
+       the one just built. The LEF and the pin order equal release 1.1's.
+   * - GDS, netlist, SPEF, SDC by mode
+     - rebuilt by ``make signoff`` and ``make views`` into ``build/flow/views/``, not committed
+   * - integration notes
+     - :doc:`integration`, with run 17's insertion delays (332.2 ps at SS, 240.8 ps at TT, 188.9 ps at FF)
+   * - sign-off figures
+     - ``runs/signoff.csv`` and ``runs/run17_signoff_from_clean_checkout.rst``
+
+The timing models and the IR and power figures rest on typical-only SRAM models and assumed macro powers, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - verdict
+   * - ``make signoff`` (run 17), before its views were committed
+     - SIGNOFF FAIL: 28 passed, lock among them; failed rebuilt (the Liberty models and bus plan table of run 15);
+       own checks: bus-plan failed on both buses, accept-views rejected the notes' run 15 insertion delays
+   * - ``signoff run --release`` on run 17's build with its views, figures and notes committed
+     - SIGNOFF PASS: 30 passed, lock, rebuilt and record among them; the mutants count the design's own testbench
+       alone there, 28 of 30 and 18 of 20 (``runs/run17_signoff.txt``)
+   * - own checks on run 17's build after the commit
+     - ``make accept-views`` accepts the views, ``make accept-views-bad`` rejects all 48 bad cases; the bus plan still
+       fails on both buses
+
+Against release 1.1: setup +13.7 ps at SS (+11.8), hold +8.8 ps at FF (+9.9), clock slew 58.4 ps at TT (56.3),
+data slew 308.9 ps at SS (313.8), port registers within 31.6 ps (18.4), the same IR drop, 91.3 mW (91.2), and the
+fill bus 79.8% on M5 to M7 (81.2%). The open items stand in ``signoff/pending`` with their causes.
+
 Release 1.1
 -----------
 
