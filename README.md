@@ -23,8 +23,9 @@ go; its result is in the run record once it ends. Of the project's own checks, a
 fill bus runs 79.8% and the op bus 75.6% of their length on M5 to M7 against 80%. The op bus is a listed miss
 after three attempts; the fill bus passed in run 15 (81.2%) and fell under the rule with the tree-stage change, and
 has had no attempt since. The requirements count the design as signed off only when those scripts pass too, so it
-is not fully signed off. The best routed database is run 17's, from the flow of commit 2af58b1; release 1.1
-(`doc/release.rst`) holds run 15's.
+is not fully signed off. The best routed database is run 17's, from the flow of commit 2af58b1. With its views
+committed, `signoff run --release` on its build ends **SIGNOFF PASS** (30 passed), and it is release 1.2
+(`doc/release.rst`).
 
 ## Targets and results
 
