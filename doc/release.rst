@@ -8,7 +8,8 @@ Release 1.2 hands the core integrator the block as run 17 built it: ``make signo
 commit 2af58b1 on the frozen outline, with run 17's views, recorded figures and notes committed at ed34945. Its
 design and constraints are those of release 1.1. Its flow differs in one step: the clock-tree stage no longer
 calls ``optimize_mirroring``, whose choice did not repeat between runs of the same inputs, so a clean checkout
-of the release is meant to rebuild its views exactly (run 18 tests that). Every sign-off check passes on its
+of the release rebuilds its views exactly: run 18, ``make signoff`` from a clean checkout of ed34945, rebuilt
+them byte for byte and its sign-off ended SIGNOFF PASS. Every sign-off check passes on its
 database, and it is not fully signed off, because both buses miss their layer rule: op 75.6% and fill 79.8% on
 M5 to M7 against 80%.
 
@@ -45,6 +46,9 @@ are estimates.
    * - ``signoff run --release`` on run 17's build with its views, figures and notes committed
      - SIGNOFF PASS: 30 passed, lock, rebuilt and record among them; the mutants count the design's own testbench
        alone there, 28 of 30 and 18 of 20 (``runs/run17_signoff.txt``)
+   * - ``make signoff`` (run 18) from a clean checkout of ed34945
+     - SIGNOFF PASS: 29 passed, lock and rebuilt among them (record is written, not compared); own checks:
+       accept-views accepted, bus-plan failed on both buses (``runs/run18_signoff.txt``)
    * - own checks on run 17's build after the commit
      - ``make accept-views`` accepts the views, ``make accept-views-bad`` rejects all 48 bad cases; the bus plan still
        fails on both buses

@@ -174,6 +174,18 @@ Overflow and DRC are blank until routing.
      - 0
      - 53.9% final
 
+   * - 18
+     - ed34945
+     - ``make signoff`` from a clean checkout holding run 17's views: every database equal to run 17's, sign-off
+       PASS in one go
+     - +13.7 (sign-off)
+     - 0.00
+     - met, +13.7
+     - +8.8 (FF), +22.8 (SS)
+     - 0
+     - 0
+     - 53.9% final
+
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
 

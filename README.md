@@ -11,21 +11,19 @@ one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at t
 *Run 17, the routed design after the timing ECO, fill not drawn (commit 2af58b1): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: sign-off passes on run 17's build; two own targets open, so not fully signed off.** Run 17 is `make
-signoff` from a clean checkout of commit 2af58b1 on the frozen outline, started with an empty build folder and not
-touched while it ran (`runs/run17_signoff_from_clean_checkout.rst`). Its flow differs from run 15's in one step:
-the clock-tree stage no longer calls `optimize_mirroring`, whose choice did not repeat between runs of the same
-inputs. Every sign-off check on its design passes: setup +13.7 ps at SS, hold +8.8 ps at FF, DRC, LVS, IR drop,
-slew, clocks, lock and the rest. The run itself ended SIGNOFF FAIL only on `rebuilt`, because the committed views
-were run 15's. Run 17's views, figures and notes are committed at ed34945, and run 18, `make signoff` from a clean
-checkout of that commit, tests whether the whole flow now repeats, so that `make signoff` passes `rebuilt` in one
-go; its result is in the run record once it ends. Of the project's own checks, all pass except the bus plan: the
-fill bus runs 79.8% and the op bus 75.6% of their length on M5 to M7 against 80%. The op bus is a listed miss
-after three attempts; the fill bus passed in run 15 (81.2%) and fell under the rule with the tree-stage change, and
+**Status: `make signoff` from a clean checkout passes sign-off in one go; two own targets open, so not fully
+signed off.** Run 18 is `make signoff` from a clean checkout of commit ed34945 on the frozen outline, started with
+an empty build folder and not touched while it ran. It ended **SIGNOFF PASS** (29 passed, `lock` and `rebuilt`
+among them), every database it built equal byte for byte to run 17's, from which the committed views come
+(`runs/run18_signoff.txt`, `runs/run17_signoff_from_clean_checkout.rst`). Its flow differs from run 15's in one
+step: the clock-tree stage no longer calls `optimize_mirroring`, whose choice did not repeat between runs of the
+same inputs. Every sign-off check on the design passes: setup +13.7 ps at SS, hold +8.8 ps at FF, DRC, LVS, IR
+drop, slew, clocks and the rest, and `signoff run --release` on run 17's build ends SIGNOFF PASS too (release 1.2,
+`doc/release.rst`). Of the project's own checks, all pass except the bus plan: the fill bus runs 79.8% and the op
+bus 75.6% of their length on M5 to M7 against 80%, so `make signoff` exits non-zero. The op bus is a listed miss
+after three attempts; the fill bus passed in run 15 (81.2%), fell under the rule with the tree-stage change, and
 has had no attempt since. The requirements count the design as signed off only when those scripts pass too, so it
-is not fully signed off. The best routed database is run 17's, from the flow of commit 2af58b1. With its views
-committed, `signoff run --release` on its build ends **SIGNOFF PASS** (30 passed), and it is release 1.2
-(`doc/release.rst`).
+is not fully signed off. The best routed database is run 17's (equal to run 18's), from the flow of commit 2af58b1.
 
 ## Targets and results
 
@@ -74,7 +72,7 @@ reference model and its tests, the RTL, the testbench (twelve runs, every figure
 and 100%), mutants, the four-state reset check, the scan shift simulation of the final netlist, the SLVT share,
 the outline and final utilization, setup and hold in both modes at every corner, the arbiter loop, static IR
 drop, slew and capacitance, clock slew and port skew, equivalence, DRC, LVS, routing, the hand-off views and their
-acceptance. `make signoff` from a clean checkout runs to the end (runs 14, 15 and 17). Since run 12:
+acceptance, and `make signoff` from a clean checkout passing sign-off in one go (run 18). Since run 12:
 
 - the PC table forms its own copy of the arbiter's select, so the arbiter's 17 loads stay off the row selects,
   and the fetch PC register is clocked 40 ps after the register mean from its own paths' slack (LR-2; the loop
@@ -95,7 +93,8 @@ acceptance. `make signoff` from a clean checkout runs to the end (runs 14, 15 an
   placement, it alone set three line-buffer flops' orientation differently, and global route then read -70.9 ps
   against -14.7 ps before repair. Without it, the stage gave the same database in run 17 and in two scratch runs
   at 2 threads; with it, run 16 and two scratch controls at 1 thread agreed and run 15 did not
-  (`runs/run17_signoff_from_clean_checkout.rst`).
+  (`runs/run17_signoff_from_clean_checkout.rst`). Run 18, a clean checkout of run 17's views at the same thread
+  count, rebuilt every compared database and the models byte for byte and passed `rebuilt` in one go.
 
 Open:
 
@@ -111,9 +110,6 @@ Open:
   final design has 406 more placed cells and 1% more wire than run 15. A mirroring step that visits cells in name
   order (`runs/trials/mirror_cells.tcl`, a scratch trial) repeats and wins back less than half of it (612,643 um),
   and ended setup at global route at -0.4 ps, so it was not adopted.
-- Whether the whole flow now repeats is run 18's question (a clean checkout of ed34945, which holds run 17's
-  views, at the same thread count). Until it passes `rebuilt` in one go, the `make signoff` clause of closure
-  issue 8 is not shown.
 - Mutants 22, 99 and 102 survive sign-off. 22 and 102 are caught by the internal testbench on the RTL, but
   sign-off's mutated netlist is flat, so the checks that name their registers cannot run there; 99's condition
   is never reached (`runs/mutants_survivors.rst`). The extra testbench does not count at a release, where the
