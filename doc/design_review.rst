@@ -269,7 +269,7 @@ Found by the first routed run
        60%).
      - ``make arb-equiv``: the arbiter and PC table equal to their earlier RTL at all 8,966 points, and a wrong
        grade rejected; bench ``sched`` grade phase; run 13 (placement +14.8 ps); run 14: loop +15.2 ps after
-       routing, setup +15.2 ps at SS in sign-off; run 15: loop and setup +11.8 ps, passing
+       routing, setup +15.2 ps at SS in sign-off; run 15: loop and setup +11.8 ps, passing; runs 17 and 18: +13.7 ps
 
 The change of LR-2 had one review, from the requirements and the changed plan only, before it was run through
 placement. Its findings and what became of them:
@@ -296,7 +296,7 @@ placement. Its findings and what became of them:
      - Only an equivalence proof was offered; the change needs a placed run.
      - Placement trial on the frozen outline (run 13): loop +14.8 ps at ideal clocks, utilization 51.5%, SLVT
        6.51%; run 14 to GDS: loop +15.2 ps, utilization 53.8%, SLVT 5.97%; run 15: loop +11.8 ps, 53.8%,
-       SLVT 5.99%.
+       SLVT 5.99%; run 17: loop +13.7 ps, 53.9%, SLVT 5.94%.
    * - AR-4
      - note
      - The new worst path may start at the round-robin start; the select's other loads and the station's epoch

@@ -350,7 +350,9 @@ registers other than the fetch PC get their clock at 408.8 ps on average at SS (
 26.5 ps) and at 192.1 ps at FF (spread 23.8 ps), the fetch PC 40.0 ps after the mean at SS with two delay stages,
 the macro groups lead the register mean by 50.6 to 60.6 ps at FF, and hold repair added 1,441 buffers. On the
 final database of run 15 sign-off reads a clock slew of 56.3 ps at TT (against 60 ps, on a fill tracker register)
-and the port registers within 18.4 ps of the mean at SS (13.2 ps in run 14).
+and the port registers within 18.4 ps of the mean at SS (13.2 ps in run 14). In run 17, whose tree stage no longer
+mirrors cells, the spread after the tree is 24.1 ps at SS and 23.9 ps at FF, and sign-off reads 58.4 ps of clock
+slew at TT on the same register and the port registers within 31.6 ps of the mean at SS.
 
 Power grid
 ----------
