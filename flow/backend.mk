@@ -57,6 +57,11 @@ ROUTE_LAYER_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.1 M7 0.2
 # Fill and op bus nets at least this long (pin box, half perimeter) are
 # routed on M5 to M7; 0 leaves them to the router.
 BUS_LAYER_MIN_UM ?= 2
+# After the last global route, bus wire boxes on M2 to M4 of at least this
+# many cells move to M5 to M7 where each cell keeps this share of the
+# layer's tracks free (flow/bus_guides.tcl); 0 cells leaves the guides.
+BUS_TRUNK_MIN_GCELLS ?= 4
+BUS_GUIDE_ADJUSTMENT := M5 0.1 M6 0.1 M7 0.1
 ROUTE_CONGESTION_ITERATIONS := 30
 ROUTE_END_ITERATION := 64
 # Setup is repaired to these margins on global-route and on extracted
@@ -79,7 +84,7 @@ GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 
 export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SEQ_LIB LOGIC_LIBS RVT_LIBS SLVT_LIBS MACRO_LIBS FLOW_SDC
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER REPAIR_DONT_USE SCAN_ENABLE_PORT
-export SLEW_MARGIN_PCT CAP_MARGIN_PCT LOOP_MARGIN_PS BUS_LAYER_MIN_UM
+export SLEW_MARGIN_PCT CAP_MARGIN_PCT LOOP_MARGIN_PS BUS_LAYER_MIN_UM BUS_TRUNK_MIN_GCELLS BUS_GUIDE_ADJUSTMENT
 export CLOCK_LAYER_BOTTOM CLOCK_ROOT_BUFFER CLOCK_TREE_BUFFER MACRO_OFFSET_FF_PS MACRO_OFFSET_STEP_PS MACRO_DELAY_STAGES_MAX
 export FETCH_PC_SKEW_PS FETCH_PC_STAGES_MAX
 export CLOCK_LEAF_SPAN_UM CLOCK_LEAF_SINKS CLOCK_BRANCH_LOADS CLOCK_STAGE_PS CLOCK_SLEW_PS CLOCK_GATE_CELLS CLOCK_BUFFERS
@@ -125,7 +130,8 @@ $(BUILD)/5_0_bus_nets.txt: $(CTS_DB) scripts/bus_plan.tcl $(BACKEND_STAGE_FILES)
 
 $(BUILD)/5_1_global_route.stamp: $(CTS_DB) $(BUILD)/5_0_bus_nets.txt FORCE
 	@mkdir -p $(REPORTS) $(LOGS)
-	@$(STAMP) $@ flow/global_route.tcl $(BUILD)/5_0_bus_nets.txt $(BACKEND_STAGE_FILES) $(CTS_DB) -- $(BUS_LAYER_MIN_UM) \
+	@$(STAMP) $@ flow/global_route.tcl flow/bus_guides.tcl $(BUILD)/5_0_bus_nets.txt $(BACKEND_STAGE_FILES) $(CTS_DB) -- \
+	  $(BUS_LAYER_MIN_UM) $(BUS_TRUNK_MIN_GCELLS) $(BUS_GUIDE_ADJUSTMENT) \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYER_BOTTOM) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_CONGESTION_ITERATIONS) \
 	  $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(HOLD_MARGIN_PS) $(HOLD_DELAY_CELLS) $(HOLD_BUFFER_PERCENT) \
 	  $(REPAIR_DONT_USE) $(SLVT_LIBS) $(SETUP_MARGIN_ROUTE_PS)

@@ -149,6 +149,12 @@ bus_layers SIGNAL
 check_placement -verbose
 global_connect
 
+# Bus trunks that the router left on M2 to M4 go up in the stored guides
+if {$::env(BUS_LAYER_MIN_UM) > 0 && $::env(BUS_TRUNK_MIN_GCELLS) > 0} {
+  source flow/bus_guides.tcl
+  bus_guides_lift $bus_nets $::env(BUS_TRUNK_MIN_GCELLS)
+}
+
 write_guides [file rootname $::env(OUTPUT_DB)].guide
 write_db $::env(OUTPUT_DB)
 
