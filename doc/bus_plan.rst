@@ -190,13 +190,18 @@ channels on M5 and M7.
      - as run 15, with the tree stage no longer mirroring cells (not a bus attempt; a run of record)
      - 79.8%
      - 75.6%
+   * - 19
+     - as run 17, with the bus wire boxes that global routing left on M2 to M4 moved to M5 to M7 in the stored
+       guides (below)
+     - 81.1%
+     - 77.1%
 
-Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12, 14, 15 and 17
-from their final databases. The op bus misses the rule after these three attempts, and stays a listed miss. In
-run 17 the fill bus misses it too, by 0.2 points: the tree stage no longer calls ``optimize_mirroring``, so that
-it repeats, and repair at global route then found 644 hold endpoints against run 15's 309. The fill bus carries
-539 hold cells against 451, and 2.2 mm more of its length on M2 to M4 (117.5 mm in all, against 114.9 mm). No
-attempt has been made on it since; it is listed in ``signoff/pending`` with the op bus. The rest of
+Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12, 14, 15, 17 and 19
+from their final databases. The op bus misses the rule after four attempts (runs 08, 11, 12 and 19), and stays a
+listed miss in ``signoff/pending``. In run 17 the fill bus missed it too, by 0.2 points: the tree stage no longer
+calls ``optimize_mirroring``, so that it repeats, and repair at global route then found 644 hold endpoints against
+run 15's 309. The fill bus carried 539 hold cells against 451, and 2.2 mm more of its length on M2 to M4 (117.5 mm
+in all, against 114.9 mm). Run 19 lifts the bus trunks in the guides (below) and the fill bus passes again. The rest of
 the fill lies on M2 to M4, 13.1 mm of its 114.9 mm on M3 in run 15, where the line-buffer flops' pins are reached.
 
 The op bus's lower layers are not where earlier records put them. In run 15, 7.4 of its 45.0 mm lie on M4, and 5.0
@@ -219,6 +224,97 @@ repair followed by a second setup and hold repair and an incremental route, ende
 ps of hold at global route (run 15: +7.4 ps and +8.4 ps) and brought the 41 longest op nets back to 72.6% on M5
 to M7, but left the whole op bus's guides at 83.7% against 83.9%, so its routed share is not known to gain. That figure sums the guide boxes of
 the nets listed before global route, and reads higher than the routed share (73.7% in run 15).
+
+Trunks the router leaves low
+----------------------------
+
+The fill bus's attempt after run 17 starts from its guides. The global-route stage's first route alone
+(``runs/trials/first_route.tcl``, a trial, not in the flow), run on run 17's tree database with 4 threads, gave
+these shares of the fill and op guides' length on M5 to M7 (``runs/trials/guide_share.py`` on the nets of
+``5_0_bus_nets.txt``; guide boxes, so higher than the routed shares):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - first global route
+     - fill guides
+     - op guides
+     - wire
+   * - bus nets of 2 um or more on the clock's range (the flow)
+     - 87.4%
+     - 82.0%
+     - 621,131 um
+   * - no bus net on the clock's range
+     - 54.2%
+     - 47.7%
+     - 620,254 um
+   * - bus nets of 5 um or more on the range
+     - 85.6%
+     - 76.0%
+     - 620,729 um
+   * - bus nets of 10 um or more on the range
+     - 83.6%
+     - 67.1%
+     - 618,898 um
+   * - bus nets of 20 um or more on the range
+     - 78.2%
+     - 62.7%
+     - 619,792 um
+   * - the flow, with region adjustments of 0 on M5 and M7 over both data channels
+     - 85.0%
+     - 77.9%
+     - 639,907 um
+   * - the flow, with region adjustments of 0.6 on M3 and 0.1 on M5 and M7 over both data channels
+     - stopped after 30 overflow iterations
+     -
+     -
+
+The range does most of the work, and no shorter list of nets does better. But it is not a hard bound. With it, 562
+vertical fill boxes of over 3 um (8.0 mm) lie on M3 and 221 horizontal ones (2.8 mm) on M4, most of them in the
+data channels (x = 85.5 to 105.5 um and 141.0 to 161.0 um), and the op bus has 5.7 mm of horizontal boxes on M4.
+``u_fill/u_link/_952_``, which runs 72 um north in the first channel, lies on M3 with the range and on M5 without
+it. Across y = 60 um in the first channel the guides cross M5 308 times, M7 93 times and M3 151 times, 46 of those
+by fill nets over 20 um, while M7 there has about 225 tracks. The global router shares a column's tracks over all
+its layers first and picks layers afterwards, and where a column's M5 and M7 are taken it keeps a bus net lower
+rather than move it to a free column. A region adjustment only takes capacity away (the router's M5 resources fell
+from 579,264 to 575,504 with an adjustment of 0), so the channels can't be given more of it that way.
+
+So the stage now ends by moving those boxes itself (``flow/bus_guides.tcl``, after the last incremental route).
+A bus net's wire box on M2 to M4 that spans at least four global-route cells goes to M7 or M5 if it runs north and
+south, or M6 if it runs east and west, with the via stack from its old layer at both ends, where every cell under
+it keeps 10% of the new layer's tracks free after counting every net's wire boxes. Detailed routing keeps to the
+guides in the database. On run 17's global-route database (``runs/trials/bus_guides_on_db.tcl``) the step moves
+491 boxes (3.1 mm) and keeps 1,455, and the share of the wire boxes' length on M5 to M7 goes from 85.5% to 87.2%
+for the fill bus and from 82.3% to 84.4% for the op bus. With the router's own shares free (0.25 on M5, 0.2 on M7)
+it would move 393 boxes (2.5 mm). Run 19 is the first run of record with the step.
+
+In run 19, ``make signoff`` from a clean checkout of the commit that added the step, the stage moved 460 boxes
+(3.0 mm) and kept 1,370. Its databases up to the tree stage equal run 17's byte for byte, and its first global
+route has the same length (621,131 um). Detailed
+routing ended with no violation after the same course as run 17's (15,874 violations after the first iteration,
+against 15,633) in 47 minutes. On the final database (extracted parasitics, lengths in um, run 17's in
+brackets)::
+
+   bus    M2      M3       M4      M5       M6       M7       total     M5-M7
+   fill   2218.3  12956.5  7020.2  36671.6  38080.3  20554.9  117501.7  81.1%
+         (2282.9  14019.4  7479.6  36182.2  37552.2  19972.8  117489.1  79.8%)
+   op     1489.4  1888.6   6863.9  7994.8   24251.7  2231.0   44719.4   77.1%
+         (1634.1  2005.4   7287.7  7905.9   23675.9  2186.2   44695.2   75.6%)
+
+The fill bus passes with 81.1%. The op bus gains 1.5 points and still misses by 2.9. Most of its 6.9 mm on M4
+lies on its long east-west nets (5.7 mm of horizontal M4 boxes over 3 um in run 17's first route), and the step
+moves such a box only where M6, with 10% of its tracks kept free, has room for it.
+
+The fill's hop from the pins to the beat register is short, 2.0 of its 4.8 mm lie on M2 to M4 in run 17, and
+hold cells lengthen it. In run 17 every one of the 256 hops carries two hold cells and 27 of them three (2.1 on
+average: 1.45 from the tree stage's repair, 0.66 more from the global-route stage's; ``HB4xp67`` of about 30 ps at
+FF on the paths read), and the hops end with 39.1 ps of hold slack at FF on average (10.2 ps the least, 57.3 ps
+the most) where the flow asks for 10 ps. The input budgets count from the register mean, the beat registers' leaf
+buffers arrive from about 7 ps before to 27 ps after it at FF, and a hop that was a few ps short at one stage's
+estimate took a whole cell. This was read on run 17's databases (tree, global route, detailed route, final) and
+not changed; a lighter hold cell for these hops, or the beat registers clocked a little ahead, would shorten them.
+
 
 How the nets are found
 ----------------------
