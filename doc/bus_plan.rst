@@ -145,7 +145,9 @@ Layers in routing
 -----------------
 
 Global routing gives the fill and op nets of 2 um or more (pin box, half perimeter) the clock's layer range, M5 to
-M7, and detailed routing keeps to their guides (``BUS_LAYER_MIN_UM`` in ``flow/backend.mk``). The nets come from
+M7, and detailed routing keeps to their guides (``BUS_LAYER_MIN_UM`` in ``flow/backend.mk``). Since run 19 the
+stage then moves the bus wire boxes that the router left on M2 to M4 up (``BUS_TRUNK_MIN_GCELLS`` and
+``BUS_GUIDE_ADJUSTMENT``; see Trunks the router leaves low). The nets come from
 ``scripts/bus_plan.tcl`` on the clock tree's database (``5_0_bus_nets.txt``). Shorter nets, and the hops down to
 the flops' M1 pins and the macros' M4 pins, stay on the lower layers.
 
@@ -275,10 +277,11 @@ vertical fill boxes of over 3 um (8.0 mm) lie on M3 and 221 horizontal ones (2.8
 data channels (x = 85.5 to 105.5 um and 141.0 to 161.0 um), and the op bus has 5.7 mm of horizontal boxes on M4.
 ``u_fill/u_link/_952_``, which runs 72 um north in the first channel, lies on M3 with the range and on M5 without
 it. Across y = 60 um in the first channel the guides cross M5 308 times, M7 93 times and M3 151 times, 46 of those
-by fill nets over 20 um, while M7 there has about 225 tracks. The global router shares a column's tracks over all
-its layers first and picks layers afterwards, and where a column's M5 and M7 are taken it keeps a bus net lower
-rather than move it to a free column. A region adjustment only takes capacity away (the router's M5 resources fell
-from 579,264 to 575,504 with an adjustment of 0), so the channels can't be given more of it that way.
+by fill nets over 20 um, while M7 there has about 225 tracks. The figures read as a router that routes in two
+dimensions over the tracks of all layers first and assigns layers afterwards, so that a column whose M5 and M7
+tracks are taken keeps some bus nets lower even where the next columns have room; the router's code was not
+traced. A region adjustment only takes capacity away (the router's M5 resources fell from 579,264 to 575,504 with
+an adjustment of 0), so the channels can't be given more of it that way.
 
 So the stage now ends by moving those boxes itself (``flow/bus_guides.tcl``, after the last incremental route).
 A bus net's wire box on M2 to M4 that spans at least four global-route cells goes to M7 or M5 if it runs north and
@@ -291,10 +294,9 @@ it would move 393 boxes (2.5 mm). Run 19 is the first run of record with the ste
 
 In run 19, ``make signoff`` from a clean checkout of the commit that added the step, the stage moved 460 boxes
 (3.0 mm) and kept 1,370. Its databases up to the tree stage equal run 17's byte for byte, and its first global
-route has the same length (621,131 um). Detailed
-routing ended with no violation after the same course as run 17's (15,874 violations after the first iteration,
-against 15,633) in 47 minutes. On the final database (extracted parasitics, lengths in um, run 17's in
-brackets)::
+route has the same length (621,131 um). Detailed routing ended with no violation after the same course as run
+17's (15,874 violations after the first iteration, against 15,633) in 47 minutes. On the final database
+(extracted parasitics, lengths in um, run 17's in brackets)::
 
    bus    M2      M3       M4      M5       M6       M7       total     M5-M7
    fill   2218.3  12956.5  7020.2  36671.6  38080.3  20554.9  117501.7  81.1%
@@ -314,7 +316,6 @@ the most) where the flow asks for 10 ps. The input budgets count from the regist
 buffers arrive from about 7 ps before to 27 ps after it at FF, and a hop that was a few ps short at one stage's
 estimate took a whole cell. This was read on run 17's databases (tree, global route, detailed route, final) and
 not changed; a lighter hold cell for these hops, or the beat registers clocked a little ahead, would shorten them.
-
 
 How the nets are found
 ----------------------

@@ -296,7 +296,7 @@ placement. Its findings and what became of them:
      - Only an equivalence proof was offered; the change needs a placed run.
      - Placement trial on the frozen outline (run 13): loop +14.8 ps at ideal clocks, utilization 51.5%, SLVT
        6.51%; run 14 to GDS: loop +15.2 ps, utilization 53.8%, SLVT 5.97%; run 15: loop +11.8 ps, 53.8%,
-       SLVT 5.99%; run 17: loop +13.7 ps, 53.9%, SLVT 5.94%.
+       SLVT 5.99%; run 17: loop +13.7 ps, 53.9%, SLVT 5.94%; run 19: loop +16.8 ps, 53.9%, SLVT 5.94%.
    * - AR-4
      - note
      - The new worst path may start at the round-robin start; the select's other loads and the station's epoch

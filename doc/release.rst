@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 hands the core integrator the block as run 19 built it: ``make signoff`` from a clean checkout of
+commit 632aa81 on the frozen outline, with run 19's views, recorded figures and notes committed at 516eeb9. Its
+design and constraints are those of release 1.2. Its flow differs in one step: at the end of global routing the
+fill and op nets' wire boxes that the router left on M2 to M4 move to M5 to M7 in the stored guides, where the
+upper layers have room, so that the fill bus meets its layer rule again. Every sign-off check passes on its
+database, and it is not fully signed off, because the op bus misses its layer rule: 77.1% on M5 to M7 against 80%,
+a listed miss after four attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - where
+   * - RTL, testbenches, constraints by mode, flow scripts
+     - ``rtl/``, ``tb/``, ``constraints/``, ``flow/``
+   * - LEF abstract, pin order, Liberty at SS, TT and FF, bus plan table
+     - ``views/``, built from run 19's final database by ``make views``; sign-off's ``rebuilt`` check holds each to
+       the one just built. The LEF and the pin order equal release 1.2's.
+   * - GDS, netlist, SPEF, SDC by mode
+     - rebuilt by ``make signoff`` and ``make views`` into ``build/flow/views/``, not committed
+   * - integration notes
+     - :doc:`integration`, with run 19's insertion delays (332.3 ps at SS, 240.9 ps at TT, 189.0 ps at FF)
+   * - sign-off figures
+     - ``runs/signoff.csv`` and ``runs/run19_signoff_from_clean_checkout.rst``
+
+The timing models and the IR and power figures rest on typical-only SRAM models and assumed macro powers, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - verdict
+   * - ``make signoff`` (run 19), before its views were committed
+     - SIGNOFF FAIL: 28 passed, lock among them; failed rebuilt (the Liberty models and bus plan table of run 17);
+       own checks: bus-plan failed on the op bus only, accept-views rejected the notes' run 17 insertion delays
+   * - ``signoff run --release`` on run 19's build with its views, figures and notes committed
+     - SIGNOFF PASS: 30 passed, lock, rebuilt and record among them; the mutants count the design's own testbench
+       alone there, 28 of 30 and 18 of 20 (``runs/run19_signoff.txt``)
+   * - own checks on run 19's build after the commit
+     - ``make accept-views`` accepts the views, ``make accept-views-bad`` rejects all 48 bad cases; the bus plan
+       fails on the op bus
+   * - ``make signoff`` from a clean checkout of 516eeb9
+     - not run
+
+Against release 1.2: setup +15.6 ps at SS (+13.7), hold +6.1 ps at FF (+8.8), clock slew 58.7 ps at TT (58.4),
+data slew 313.2 ps at SS (308.9), port registers within 26.2 ps (31.6), the same IR drop and power (91.3 mW), the
+fill bus 81.1% on M5 to M7 (79.8%) and the op bus 77.1% (75.6%). The open items stand in ``signoff/pending`` with
+their causes.
+
 Release 1.2
 -----------
 

@@ -352,7 +352,9 @@ the macro groups lead the register mean by 50.6 to 60.6 ps at FF, and hold repai
 final database of run 15 sign-off reads a clock slew of 56.3 ps at TT (against 60 ps, on a fill tracker register)
 and the port registers within 18.4 ps of the mean at SS (13.2 ps in run 14). In run 17, whose tree stage no longer
 mirrors cells, the spread after the tree is 24.1 ps at SS and 23.9 ps at FF, and sign-off reads 58.4 ps of clock
-slew at TT on the same register and the port registers within 31.6 ps of the mean at SS.
+slew at TT on the same register and the port registers within 31.6 ps of the mean at SS. Run 19 builds the same
+tree (its tree database equals run 17's), and sign-off reads 58.7 ps of clock slew on that register and the port
+registers within 26.2 ps of the mean at SS on its final database.
 
 Power grid
 ----------

@@ -186,6 +186,18 @@ Overflow and DRC are blank until routing.
      - 0
      - 53.9% final
 
+   * - 19
+     - 632aa81
+     - ``make signoff`` from a clean checkout, bus trunks lifted in the global-route guides: GDS, own checks, full
+       sign-off; fill bus 81.1% on M5 to M7, op 77.1%
+     - +15.6 (sign-off)
+     - 0.00
+     - met, +16.8
+     - +6.1 (FF), +22.7 (SS)
+     - 0
+     - 0
+     - 53.9% final
+
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
 
@@ -210,4 +222,5 @@ Records
    run14_signoff_from_clean_checkout
    run15_signoff_from_clean_checkout
    run17_signoff_from_clean_checkout
+   run19_signoff_from_clean_checkout
    mutants_survivors

@@ -6,52 +6,53 @@ Naartjie-IFU is the instruction fetch, decode and buffer unit of one GPU shader 
 one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at the slow corner (SS, 0.63 V,
 100 C). The GPU places 96 copies, one per shader core.
 
-![Routed design, cells coloured by unit](runs/img/run17_routed.png)
+![Routed design, cells coloured by unit](runs/img/run19_routed.png)
 
-*Run 17, the routed design after the timing ECO, fill not drawn (commit 2af58b1): macros grey, cells by unit (PC
+*Run 19, the routed design after the timing ECO, fill not drawn (commit 632aa81): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: `make signoff` from a clean checkout passes sign-off in one go; two own targets open, so not fully
-signed off.** Run 18 is `make signoff` from a clean checkout of commit ed34945 on the frozen outline, started with
-an empty build folder and not touched while it ran. It ended **SIGNOFF PASS** (29 passed, `lock` and `rebuilt`
-among them), every database it built equal byte for byte to run 17's, from which the committed views come
-(`runs/run18_signoff.txt`, `runs/run17_signoff_from_clean_checkout.rst`). Its flow differs from run 15's in one
-step: the clock-tree stage no longer calls `optimize_mirroring`, whose choice did not repeat between runs of the
-same inputs. Every sign-off check on the design passes: setup +13.7 ps at SS, hold +8.8 ps at FF, DRC, LVS, IR
-drop, slew, clocks and the rest, and `signoff run --release` on run 17's build ends SIGNOFF PASS too (release 1.2,
-`doc/release.rst`). Of the project's own checks, all pass except the bus plan: the fill bus runs 79.8% and the op
-bus 75.6% of their length on M5 to M7 against 80%, so `make signoff` exits non-zero. The op bus is a listed miss
-after three attempts; the fill bus passed in run 15 (81.2%), fell under the rule with the tree-stage change, and
-has had no attempt since. The requirements count the design as signed off only when those scripts pass too, so it
-is not fully signed off. The best routed database is run 17's (equal to run 18's), from the flow of commit 2af58b1.
+**Status: every sign-off check passes; one own target open (the op bus's layers), so not fully signed off.** Run 19
+is `make signoff` from a clean checkout of commit 632aa81 on the frozen outline, started with an empty build folder
+and not touched while it ran (`runs/run19_signoff_from_clean_checkout.rst`). Its flow differs from run 17's in one
+step: at the end of global routing, the fill and op nets' wire boxes that the router left on M2 to M4 move to M5
+to M7 in the stored guides, where the upper layers have room. Its own sign-off ended SIGNOFF FAIL with only
+`rebuilt` failing, because run 17's views were committed; with run 19's views, figures and notes committed
+(516eeb9), `signoff run --release` on run 19's build ends SIGNOFF PASS (release 1.3, `doc/release.rst`). Setup is
++15.6 ps at SS, hold +6.1 ps at FF, and DRC, LVS, IR drop, slew, clocks and the rest pass. Of the project's own
+checks, all pass except the bus plan's op bus: the fill bus now runs 81.1% of its length on M5 to M7 (run 17:
+79.8%) and the op bus 77.1% (75.6%) against 80%, so `make signoff` exits non-zero. The op bus is a listed miss
+after four attempts. The requirements count the design as signed off only when those scripts pass too, so it is
+not fully signed off. The best routed database is run 19's, from the flow of commit 632aa81. `make signoff` from
+a clean checkout of 516eeb9 (with run 19's views) was not run; runs 17 and 18 showed the flow rebuilding its
+databases byte for byte from a clean checkout.
 
 ## Targets and results
 
-Figures come from run 17's sign-off (`runs/signoff.csv`) and own checks, unless the row names another source.
+Figures come from run 19's sign-off (`runs/signoff.csv`) and own checks, unless the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, mode func | 1,250 ps at SS | worst setup +13.7 ps at SS (the arbiter loop's `fetch_pc`); +149.9 ps at TT, +210.5 ps at FF | sign-off slack, run 17 |
-| hold, both modes | 0 ps at SS, TT and FF | +22.8 ps at SS, +16.5 ps at TT, +8.8 ps at FF | sign-off slack, run 17 |
-| arbiter loop | 1,000 ps at SS | met with +13.7 ps after routing (arrival 1,328.7 ps against 1,342.4 ps, clock latencies included) | `make arbiter-loop`, run 17 |
-| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | sign-off bench, run 17 |
-| line refill | at most 8 cycles | 7.04 cycles a line | sign-off bench, run 17 |
-| redirect to first op | at most 7 cycles | 6 | sign-off bench, run 17 |
-| scheduler request to op | at most 4 cycles | 3 | sign-off bench, run 17 |
-| feedthrough stages | exactly 2 | 2 | sign-off bench, run 17 |
-| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.9% on the final database | sign-off goals, `make check-floorplan-final`, run 17 |
-| cells | 39,000 planned | 38,312 synthesized at `NUM_WARPS` 32; 34,721 in the final netlist by sign-off's count (45,152 placed with buffers) | sign-off size, run 17 |
-| SLVT share | at most 25% | 5.94% (the arbiter loop's cells and repair's picks) | `make vt-share-final`, run 17 |
-| scan | every flop on 8 chains within 5% | 7,079 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 17 |
-| static IR drop | at most 3% a rail | 2.17% on VDD, 1.97% on VSS, both at the north-west buffer macro, fed at the stated bump pitch, least favourable alignment | sign-off ir, run 17 |
-| slew at SS | 320 ps | 308.9 ps worst, no pin over | sign-off electrical, run 17 |
-| clock | slew 60 ps at TT, port registers within 62.5 ps | 58.4 ps; port registers within 31.6 ps of the mean at SS; register spread 24.1 ps at SS after the tree, the fetch PC 40.0 ps late on purpose | sign-off clocks, run 17 |
-| fill and op buses on M5 to M7 | at least 80% of length | **fill 79.8%, op 75.6% (both missed)** | `make bus-plan`, run 17 |
-| power at TT | not bounded | 91.3 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power, run 17 |
-| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 17 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 17 |
-| mutants | the sign-off's bars | 29 of 30 and 18 of 20 caught with the internal testbench (28 of 30 without it); 22, 99 and 102 survive | sign-off mutants, run 17; `runs/mutants_survivors.rst` |
-| hand-off views | accepted by the integrator's check | accepted once the notes carried run 17's insertion delays (commit ed34945); all 48 bad cases rejected | `make accept-views`, `make accept-views-bad`, run 17 |
+| clock, mode func | 1,250 ps at SS | worst setup +15.6 ps at SS (the cache's S3 warp into a PC table row's clock gate); +150.1 ps at TT, +211.5 ps at FF | sign-off slack, run 19 |
+| hold, both modes | 0 ps at SS, TT and FF | +22.7 ps at SS, +16.6 ps at TT, +6.1 ps at FF | sign-off slack, run 19 |
+| arbiter loop | 1,000 ps at SS | met with +16.8 ps after routing (arrival 1,326.9 ps against 1,343.7 ps, clock latencies included) | `make arbiter-loop`, run 19 |
+| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | sign-off bench, run 19 |
+| line refill | at most 8 cycles | 7.04 cycles a line | sign-off bench, run 19 |
+| redirect to first op | at most 7 cycles | 6 | sign-off bench, run 19 |
+| scheduler request to op | at most 4 cycles | 3 | sign-off bench, run 19 |
+| feedthrough stages | exactly 2 | 2 | sign-off bench, run 19 |
+| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.9% on the final database | sign-off goals, `make check-floorplan-final`, run 19 |
+| cells | 39,000 planned | 38,312 synthesized at `NUM_WARPS` 32; 34,721 in the final netlist by sign-off's count (45,143 placed with buffers) | sign-off size, run 19 |
+| SLVT share | at most 25% | 5.94% (the arbiter loop's cells and repair's picks) | `make vt-share-final`, run 19 |
+| scan | every flop on 8 chains within 5% | 7,079 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 19 |
+| static IR drop | at most 3% a rail | 2.17% on VDD, 1.97% on VSS, both at the north-west buffer macro, fed at the stated bump pitch, least favourable alignment | sign-off ir, run 19 |
+| slew at SS | 320 ps | 313.2 ps worst, no pin over | sign-off electrical, run 19 |
+| clock | slew 60 ps at TT, port registers within 62.5 ps | 58.7 ps; port registers within 26.2 ps of the mean at SS; register spread 24.1 ps at SS after the tree, the fetch PC 40.0 ps late on purpose | sign-off clocks, run 19 |
+| fill and op buses on M5 to M7 | at least 80% of length | fill 81.1%; **op 77.1% (missed)** | `make bus-plan`, run 19 |
+| power at TT | not bounded | 91.3 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power, run 19 |
+| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 19 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 19 |
+| mutants | the sign-off's bars | 29 of 30 and 18 of 20 caught with the internal testbench (28 of 30 without it); 22, 99 and 102 survive | sign-off mutants, run 19; `runs/mutants_survivors.rst` |
+| hand-off views | accepted by the integrator's check | accepted once the notes carried run 19's insertion delays (commit 516eeb9); all 48 bad cases rejected | `make accept-views`, `make accept-views-bad`, run 19 |
 
 `NUM_WARPS` is at its largest setting, 32, which is the nearest to the planned size, with nothing padded or cut.
 
@@ -72,7 +73,9 @@ reference model and its tests, the RTL, the testbench (twelve runs, every figure
 and 100%), mutants, the four-state reset check, the scan shift simulation of the final netlist, the SLVT share,
 the outline and final utilization, setup and hold in both modes at every corner, the arbiter loop, static IR
 drop, slew and capacitance, clock slew and port skew, equivalence, DRC, LVS, routing, the hand-off views and their
-acceptance, and `make signoff` from a clean checkout passing sign-off in one go (run 18). Since run 12:
+acceptance, the fill bus's layers (run 19), and `make signoff` from a clean checkout passing sign-off in one go on
+the flow of commit 2af58b1 with run 17's views (run 18; not yet run on the current flow with run 19's views).
+Since run 12:
 
 - the PC table forms its own copy of the arbiter's select, so the arbiter's 17 loads stay off the row selects,
   and the fetch PC register is clocked 40 ps after the register mean from its own paths' slack (LR-2; the loop
@@ -94,18 +97,25 @@ acceptance, and `make signoff` from a clean checkout passing sign-off in one go 
   against -14.7 ps before repair. Without it, the stage gave the same database in run 17 and in two scratch runs
   at 2 threads; with it, run 16 and two scratch controls at 1 thread agreed and run 15 did not
   (`runs/run17_signoff_from_clean_checkout.rst`). Run 18, a clean checkout of run 17's views at the same thread
-  count, rebuilt every compared database and the models byte for byte and passed `rebuilt` in one go.
+  count, rebuilt every compared database and the models byte for byte and passed `rebuilt` in one go;
+- the global-route stage lifts the bus trunks in its stored guides (commit 632aa81). The router does not hold the
+  fill and op nets to the layer range they are given: in run 17's first route 8.0 mm of vertical fill boxes lay
+  on M3 in the data channels while M7 there had room, and the same nets went to M5 with no range at all. Shorter
+  lists of ranged nets and region adjustments over the channels did worse (`doc/bus_plan.rst`, trial scripts in
+  `runs/trials/`). The stage now moves each bus wire box of four or more cells from M2 to M4 to M5 to M7 where
+  every cell keeps 10% of the new layer's tracks free; in run 19 it moved 460 boxes (3.0 mm), detailed routing
+  stayed clean in 47 minutes, and the fill bus went from 79.8% to 81.1%.
 
 Open:
 
-- The bus plan: the op bus runs 75.6% and the fill bus 79.8% of their length on M5 to M7 against 80% (run 17),
-  with one row in `signoff/pending`. `make bus-plan` fails on both, so `make signoff` fails its own checks. The op
-  bus is a listed miss after three attempts (run 08's probe, runs 11 and 12): most of its lower-layer length lies
-  on the 100 decoded-op inverter nets that cross the north band to all four slices, which the first global route
-  already leaves partly on M4 and the incremental route after repair moves further down; four scratch trials of
-  the global-route stage did not cure it (`doc/bus_plan.rst`). The fill bus passed in run 15 (81.2%) and lost 1.4
-  points with the tree-stage change: repair at global route found 644 hold endpoints against 309, and the fill
-  bus carries 539 hold cells against 451 and 2.2 mm more on M2 to M4. It has had no attempt since.
+- The bus plan's op bus: 77.1% of its length on M5 to M7 against 80% (run 19), one row in `signoff/pending`, so
+  `make bus-plan` and with it `make signoff` fail. It is a listed miss after four attempts (run 08's probe, runs
+  11, 12 and 19): most of its lower-layer length lies on the 100 decoded-op inverter nets that cross the north
+  band to all four slices, which the global router leaves partly on M4, and the guide lift moves such a box only
+  where M6 has room (`doc/bus_plan.rst`).
+- The fill's hop from the pins to the beat register carries two or three hold cells a bit and ends with 39 ps of
+  hold slack at FF on average where the flow asks for 10 ps (run 17's databases, read and not changed); a lighter
+  hold cell there, or the beat registers clocked a little ahead, would shorten it (`doc/bus_plan.rst`).
 - Dropping the mirroring costs wire: the first global route is 2.5% longer (621,131 against 606,136 um), and the
   final design has 406 more placed cells and 1% more wire than run 15. A mirroring step that visits cells in name
   order (`runs/trials/mirror_cells.tcl`, a scratch trial) repeats and wins back less than half of it (612,643 um),
@@ -114,12 +124,14 @@ Open:
   sign-off's mutated netlist is flat, so the checks that name their registers cannot run there; 99's condition
   is never reached (`runs/mutants_survivors.rst`). The extra testbench does not count at a release, where the
   figure is 28 of 30.
-- Thin margins on run 17's database: clock slew 58.4 ps at TT against 60 ps (a fill tracker register), data slew
-  308.9 ps at SS against 320 ps, and hold +8.8 ps at FF. The flow's port timing uses one reference register for
-  all corners, where sign-off picks one per corner, so the flow's input hold at FF can differ from sign-off's by
-  about 12 ps either way (run 12's `scan_in[7]`).
+- Thin margins on run 19's database: clock slew 58.7 ps at TT against 60 ps (a fill tracker register), data slew
+  313.2 ps at SS against 320 ps (a buffer slice pin), and hold +6.1 ps at FF (run 17: +8.8 ps, the same scan
+  hop). The flow's port timing uses one reference register for all corners, where sign-off picks one per corner,
+  so the flow's input hold at FF can differ from sign-off's by about 12 ps either way (run 12's `scan_in[7]`).
 - The integrator's check holds the Liberty models' insertion delays to the figures in `doc/integration.rst`, so
   the notes must be brought to each new run of record before its views are accepted.
+- `make signoff` from a clean checkout of 516eeb9, which holds run 19's views, was not run; run 19's own sign-off
+  failed only `rebuilt` because run 17's views were committed then.
 
 ## Building
 
