@@ -306,7 +306,11 @@ route has the same length (621,131 um). Detailed routing ended with no violation
 
 The fill bus passes with 81.1%. The op bus gains 1.5 points and still misses by 2.9. Most of its 6.9 mm on M4
 lies on its long east-west nets (5.7 mm of horizontal M4 boxes over 3 um in run 17's first route), and the step
-moves such a box only where M6, with 10% of its tracks kept free, has room for it.
+moves such a box only where M6, with 10% of its tracks kept free, has room for it. Run 19's stored guides hold
+87.2% (fill) and 84.4% (op) of their wire boxes' length on M5 to M7, against 81.1% and 77.1% routed: the routed
+share runs 6 to 7 points under the guides', since the measure of the guides leaves out the hops down to the pins.
+With no M6 tracks kept free the step would bring run 17's op guides to 85.5%, and with none kept on any layer to
+86.0% (``runs/trials/bus_guides_on_db.tcl``, not routed), so the step alone would not take the op bus to 80%.
 
 The fill's hop from the pins to the beat register is short, 2.0 of its 4.8 mm lie on M2 to M4 in run 17, and
 hold cells lengthen it. In run 17 every one of the 256 hops carries two hold cells and 27 of them three (2.1 on
