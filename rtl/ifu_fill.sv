@@ -1,7 +1,10 @@
-// Miss handling and line fill. Four line trackers hold the lines that are
+// Miss handling and line fill. Five line trackers hold the lines that are
 // wanted and not yet written, and a miss at S3 is compared with all of them in
 // its own cycle: it waits on a tracker that holds its line, else takes a free
 // one (with the next line as a prefetch), else waits for any tracker to free.
+// Trackers 0 to 3 take any miss. Tracker 4 takes only the demand line of the
+// warp whose turn it is, and turns go round the warps that found no tracker,
+// so each of them gets a line within a bound however the others miss.
 // Trackers get the fill or prefetch buffer oldest first, and a full claimed
 // line is written into the cache in W1 to W4, with the fetches stopped from W0.
 module ifu_fill #(
@@ -22,6 +25,8 @@ module ifu_fill #(
   input  logic [4:0]           miss_warp,
   input  logic [40:0]          miss_line,
   input  logic [NUM_WARPS-1:0] st_vec,
+  input  logic                 wr_valid,
+  input  logic [4:0]           wr_warp,
   output logic [NUM_WARPS-1:0] waiting,
   output logic                 stall,
   output logic                 fw_write,
@@ -36,6 +41,9 @@ module ifu_fill #(
   localparam logic [2:0] REQUESTED = 3'd2;
   localparam logic [2:0] FULL = 3'd3;
   localparam logic [2:0] WRITING = 3'd4;
+  localparam int TRACKERS = 5;
+  localparam int TURN = 4;
+  localparam int HOLD_LIMIT = NUM_WARPS + 4;
 
   // Unit reset
   (* keep *) logic rst_n_q;
@@ -77,28 +85,28 @@ module ifu_fill #(
   );
 
   // Trackers
-  logic [2:0]  state_q [4];
-  logic [40:0] line_q [4];
-  logic [3:0]  buffer_q;
-  logic [3:0]  claimed_q;
-  // Bit 4 * j + t is set while tracker j is older than tracker t.
-  logic [15:0] older_q;
+  logic [2:0]          state_q [TRACKERS];
+  logic [40:0]         line_q [TRACKERS];
+  logic [TRACKERS-1:0] buffer_q;
+  logic [TRACKERS-1:0] claimed_q;
+  // Bit TRACKERS * j + t is set while tracker j is older than tracker t.
+  logic [TRACKERS*TRACKERS-1:0] older_q;
 
   // Tracker view
-  logic [3:0] busy;
-  logic [3:0] queued;
-  logic [3:0] full_claimed;
-  logic [3:0] full_unclaimed;
-  logic [3:0] holds_fill;
-  logic [3:0] holds_prefetch;
-  logic [3:0] match;
-  logic [3:0] match_next;
-  logic [3:0] claim;
+  logic [TRACKERS-1:0] busy;
+  logic [TRACKERS-1:0] queued;
+  logic [TRACKERS-1:0] full_claimed;
+  logic [TRACKERS-1:0] full_unclaimed;
+  logic [TRACKERS-1:0] holds_fill;
+  logic [TRACKERS-1:0] holds_prefetch;
+  logic [TRACKERS-1:0] match;
+  logic [TRACKERS-1:0] match_next;
+  logic [TRACKERS-1:0] claim;
 
   assign next_line = miss_line + 41'd1;
 
   always_comb begin
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < TRACKERS; t++) begin
       busy[t] = state_q[t] != FREE;
       queued[t] = state_q[t] == QUEUED;
       full_claimed[t] = state_q[t] == FULL && claimed_q[t];
@@ -112,12 +120,12 @@ module ifu_fill #(
   end
 
   // Oldest of a set of trackers, one-hot
-  function automatic logic [3:0] oldest(input logic [3:0] set, input logic [15:0] older);
-    logic [3:0] pick;
-    for (int t = 0; t < 4; t++) begin
+  function automatic logic [TRACKERS-1:0] oldest(input logic [TRACKERS-1:0] set, input logic [TRACKERS*TRACKERS-1:0] older);
+    logic [TRACKERS-1:0] pick;
+    for (int t = 0; t < TRACKERS; t++) begin
       pick[t] = set[t];
-      for (int j = 0; j < 4; j++) begin
-        if (j != t && set[j] && older[4 * j + t]) begin
+      for (int j = 0; j < TRACKERS; j++) begin
+        if (j != t && set[j] && older[TRACKERS * j + t]) begin
           pick[t] = 1'b0;
         end
       end
@@ -125,23 +133,23 @@ module ifu_fill #(
     return pick;
   endfunction
 
-  function automatic logic [1:0] index_of(input logic [3:0] onehot);
-    logic [1:0] index;
+  function automatic logic [2:0] index_of(input logic [TRACKERS-1:0] onehot);
+    logic [2:0] index;
     index = '0;
-    for (int t = 0; t < 4; t++) begin
-      index = index | (onehot[t] ? 2'(t) : 2'd0);
+    for (int t = 0; t < TRACKERS; t++) begin
+      index = index | (onehot[t] ? 3'(t) : 3'd0);
     end
     return index;
   endfunction
 
-  // First and second free tracker
-  logic [3:0] first_free;
-  logic [3:0] second_free;
+  // First and second free tracker of 0 to 3
+  logic [TRACKERS-1:0] first_free;
+  logic [TRACKERS-1:0] second_free;
 
   always_comb begin
     first_free = '0;
     second_free = '0;
-    for (int t = 3; t >= 0; t--) begin
+    for (int t = TURN - 1; t >= 0; t--) begin
       if (!busy[t]) begin
         second_free = first_free;
         first_free = '0;
@@ -163,7 +171,7 @@ module ifu_fill #(
   assign prefetch_avail = prefetch_free || prefetch_droppable;
 
   // Grants to queued trackers, then the miss
-  logic [3:0] grant_pick;
+  logic [TRACKERS-1:0] grant_pick;
   logic       any_queued;
   logic       grant_fill;
   logic       grant_prefetch;
@@ -176,21 +184,30 @@ module ifu_fill #(
   logic       write_free;
   logic       free_event;
   logic       wait_any;
+  logic [2:0] write_tracker_q;
+  logic       owner_miss;
+  logic       turn_q;
+  logic [4:0] turn_warp_q;
+  logic [TRACKERS-1:0] demand_pick;
 
   assign any_queued = |queued;
   assign grant_pick = oldest(queued, older_q);
   assign grant_fill = any_queued && fill_free;
   assign grant_prefetch = any_queued && !fill_free && prefetch_avail;
 
+  // The warp whose turn it is takes tracker 4 when 0 to 3 are busy.
+  assign owner_miss = turn_q && miss_warp == turn_warp_q;
+  assign demand_pick = |first_free ? first_free : (owner_miss && !busy[TURN] ? TRACKERS'(1) << TURN : '0);
+
   assign miss_hit = |match;
-  assign miss_alloc = miss_valid && !miss_hit && |first_free;
+  assign miss_alloc = miss_valid && !miss_hit && |demand_pick;
   assign alloc_fill = miss_alloc && !any_queued && fill_free;
   assign alloc_prefetch = miss_alloc && !any_queued && !fill_free && prefetch_avail;
   assign prefetch_take = alloc_fill && prefetch_enable && |second_free && !(|match_next) && prefetch_avail;
 
   assign drop = (grant_prefetch || alloc_prefetch || prefetch_take) && !prefetch_free;
-  assign free_event = write_free || drop;
-  assign wait_any = miss_valid && !miss_hit && !(|first_free) && !free_event;
+  assign free_event = (write_free && write_tracker_q != 3'(TURN)) || drop;
+  assign wait_any = miss_valid && !miss_hit && !miss_alloc && !free_event;
 
   // Line requests, demand first, in the order in which their buffers fill
   assign push0_valid = grant_fill || grant_prefetch || alloc_fill || alloc_prefetch;
@@ -272,9 +289,8 @@ module ifu_fill #(
   // Line writes, W0 to W4
   logic       write_active_q;
   logic [2:0] write_step_q;
-  logic [1:0] write_tracker_q;
   logic       write_buffer_q;
-  logic [3:0] write_pick;
+  logic [TRACKERS-1:0] write_pick;
   logic       write_start;
 
   assign write_pick = oldest(full_claimed, older_q);
@@ -309,18 +325,18 @@ module ifu_fill #(
   assign fw_data = line_buffer_q[write_buffer_q][fw_beat];
 
   // Tracker updates
-  logic [3:0] drop_vec;
-  logic [3:0] full_vec;
+  logic [TRACKERS-1:0] drop_vec;
+  logic [TRACKERS-1:0] full_vec;
 
   always_comb begin
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < TRACKERS; t++) begin
       drop_vec[t] = drop && holds_prefetch[t];
       full_vec[t] = beat_last && state_q[t] == REQUESTED && buffer_q[t] == head_buffer;
     end
   end
 
-  for (genvar t = 0; t < 4; t++) begin : g_tracker
-    localparam logic [1:0] TRACKER = 2'(t);
+  for (genvar t = 0; t < TRACKERS; t++) begin : g_tracker
+    localparam logic [2:0] TRACKER = 3'(t);
 
     logic alloc_demand;
     logic alloc_next;
@@ -328,7 +344,7 @@ module ifu_fill #(
     logic        line_clk;
     logic [40:0] tracker_line_q;
 
-    assign alloc_demand = miss_alloc && first_free[t];
+    assign alloc_demand = miss_alloc && demand_pick[t];
     assign alloc_next = prefetch_take && second_free[t];
     assign granted = (grant_fill || grant_prefetch) && grant_pick[t];
 
@@ -383,45 +399,115 @@ module ifu_fill #(
   end
 
   // Tracker ages, a prefetch younger than its demand line
-  logic [15:0] older_d;
+  logic [TRACKERS*TRACKERS-1:0] older_d;
 
   always_comb begin
     older_d = older_q;
-    for (int t = 0; t < 4; t++) begin
-      if (miss_alloc && first_free[t]) begin
-        for (int j = 0; j < 4; j++) begin
-          older_d[4 * t + j] = 1'b0;
-          older_d[4 * j + t] = j != t;
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (miss_alloc && demand_pick[t]) begin
+        for (int j = 0; j < TRACKERS; j++) begin
+          older_d[TRACKERS * t + j] = 1'b0;
+          older_d[TRACKERS * j + t] = j != t;
         end
       end
     end
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < TRACKERS; t++) begin
       if (prefetch_take && second_free[t]) begin
-        for (int j = 0; j < 4; j++) begin
-          older_d[4 * t + j] = 1'b0;
-          older_d[4 * j + t] = j != t;
+        for (int j = 0; j < TRACKERS; j++) begin
+          older_d[TRACKERS * t + j] = 1'b0;
+          older_d[TRACKERS * j + t] = j != t;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < TRACKERS; t++) begin
       if (!rst_n_q) begin
-        older_q[4 * t +: 4] <= '0;
+        older_q[TRACKERS * t +: TRACKERS] <= '0;
       end else begin
-        older_q[4 * t +: 4] <= older_d[4 * t +: 4];
+        older_q[TRACKERS * t +: TRACKERS] <= older_d[TRACKERS * t +: TRACKERS];
       end
     end
   end
 
+  // Turns
+  // A warp is needy from a miss that found no tracker until its fetch hits or
+  // takes a tracker. When tracker 4 is free and no turn is open, the next needy
+  // warp after the last turn's warp gets a turn and is released. The turn ends
+  // when its fetch reaches S3 or S4, or after NUM_WARPS + 4 cycles in which the
+  // arbiter may select, which is enough for a warp of the lowest grade to win the
+  // round robin. A warp that is at S3 in the opening cycle waits for the next one.
+  logic [NUM_WARPS-1:0] needy_q;
+  logic [NUM_WARPS-1:0] turn_vec_q;
+  logic [NUM_WARPS-1:0] turn_after_q;
+  logic [5:0]           turn_count_q;
+  logic [NUM_WARPS-1:0] later;
+  logic [NUM_WARPS-1:0] turn_pick;
+  logic [4:0]           turn_pick_warp;
+  logic                 turn_open;
+  logic                 owner_done;
+  logic                 owner_gone;
+  logic                 turn_expired;
+  logic                 turn_end;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < NUM_WARPS; w++) begin
+      if (!rst_n_q || st_vec[w]) begin
+        needy_q[w] <= 1'b0;
+      end else if (miss_valid && miss_warp == 5'(w)) begin
+        needy_q[w] <= !miss_hit && !miss_alloc;
+      end else if (wr_valid && wr_warp == 5'(w)) begin
+        needy_q[w] <= 1'b0;
+      end
+    end
+  end
+
+  assign later = needy_q & turn_after_q;
+  assign turn_pick = |later ? later & (~later + 1'b1) : needy_q & (~needy_q + 1'b1);
+
+  always_comb begin
+    turn_pick_warp = '0;
+    for (int w = 0; w < NUM_WARPS; w++) begin
+      turn_pick_warp = turn_pick_warp | (turn_pick[w] ? 5'(w) : 5'd0);
+    end
+  end
+
+  assign turn_open = !turn_q && |needy_q && !busy[TURN] && !(miss_valid && miss_warp == turn_pick_warp);
+  assign owner_done = (miss_valid && miss_warp == turn_warp_q) || (wr_valid && wr_warp == turn_warp_q);
+  assign owner_gone = |(turn_vec_q & (st_vec | ~fetch_enable));
+  assign turn_expired = turn_count_q == 6'(HOLD_LIMIT);
+  assign turn_end = turn_q && (owner_done || owner_gone || turn_expired);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      turn_q <= 1'b0;
+      turn_after_q <= '0;
+    end else if (turn_open) begin
+      turn_q <= 1'b1;
+      turn_after_q <= ~((turn_pick << 1) - 1'b1);
+    end else if (turn_end) begin
+      turn_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_open) begin
+      turn_vec_q <= turn_pick;
+      turn_warp_q <= turn_pick_warp;
+      turn_count_q <= '0;
+    end else if (turn_q && !stall) begin
+      turn_count_q <= turn_count_q + 6'd1;
+    end
+  end
+
   // Waits
-  logic [1:0] wait_tracker;
-  logic [1:0] wait_tracker_q [NUM_WARPS];
+  logic [2:0]           wait_tracker;
+  logic [2:0]           wait_tracker_q [NUM_WARPS];
   logic [NUM_WARPS-1:0] wait_any_q;
   logic [NUM_WARPS-1:0] waiting_q;
 
-  assign wait_tracker = miss_hit ? index_of(match) : index_of(first_free);
+  assign wait_tracker = miss_hit ? index_of(match) : index_of(demand_pick);
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < NUM_WARPS; w++) begin
@@ -431,6 +517,8 @@ module ifu_fill #(
         waiting_q[w] <= miss_hit || miss_alloc || wait_any;
         wait_tracker_q[w] <= wait_tracker;
         wait_any_q[w] <= wait_any;
+      end else if (turn_open && turn_pick[w]) begin
+        waiting_q[w] <= 1'b0;
       end else if (waiting_q[w]) begin
         if (wait_any_q[w] ? free_event : write_free && wait_tracker_q[w] == write_tracker_q) begin
           waiting_q[w] <= 1'b0;

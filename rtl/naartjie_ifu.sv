@@ -222,6 +222,8 @@ module naartjie_ifu #(
     .miss_warp     (s3_warp),
     .miss_line     (miss_pc[47:7]),
     .st_vec        (st_vec),
+    .wr_valid      (wr_valid),
+    .wr_warp       (wr_warp),
     .waiting       (waiting),
     .stall         (fill_stall),
     .fw_write      (fw_write),
