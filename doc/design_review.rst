@@ -99,9 +99,11 @@ First review
      - bench ``refill`` (DR-13 case), passing
    * - DR-14
      - minor
-     - ``l2req_ready`` into the request register is a second port-to-logic path.
-     - Both port-to-logic paths are named in the interface and the constraints.
-     - both paths named in the constraints, and every port has its own buffer (run 09, electrical). After the
+     - ``l2req_ready`` into the request register is a second port-to-logic path, beside the scheduler
+       request into the ``buf_empty`` registers and its request station. A third is the redirect's valid bit and
+       warp number into the station's one-hot warp and valid registers and the clock gate of its PC register.
+     - The three port-to-logic paths are named in the interface, and the first two in the constraints' comments.
+     - the first two paths named in the constraints, and every port has its own buffer (run 09, electrical). After the
        ECO of run 09 one of these paths, ``sched3_req`` into slice 3's flag registers, misses setup at SS on
        extracted parasitics, among the 69 endpoints that miss in sign-off (most of them the arbiter loop and the S3
        miss into the fill's waits)

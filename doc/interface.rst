@@ -11,7 +11,7 @@ Conventions
 
 There is one clock, ``clk``. A cycle runs from one rising edge to the next. A signal is "in cycle t"
 when it is driven during cycle t, and it is sampled at the rising edge that ends cycle t. Every input
-is captured by a register at that edge, and every output is driven by a register (two named exceptions
+is captured by a register at that edge, and every output is driven by a register (three named exceptions
 are in `Port timing`_). Latencies below count cycles between the cycle in which an input is driven and
 the cycle in which the output is driven.
 
@@ -142,7 +142,7 @@ Warps and schedulers
 Warp w belongs to scheduler w mod 4, as that scheduler's local warp w div 4. Scheduler 1, for
 example, owns warps 1, 5, 9, ..., 29. A request on ``sched{s}_req`` must name a warp of scheduler s
 (bits 1:0 of the warp equal s). A request that names another scheduler's warp is a protocol error,
-and the design returns an op with bit 63 low for it.
+and the design returns an op with bit 63 low for it and nothing else changes.
 
 Instruction format
 ------------------
@@ -302,11 +302,14 @@ next row, {PC[47:4] + 1, 4'b0}, so straight-line code is fetched two instruction
 
 For each warp, ops reach its scheduler port in program order: the instructions at PC, PC + 8, PC + 16
 and so on from the warp's last redirect, with no instruction skipped or repeated. The order in which
-different warps are fetched is free. The design picks, in each cycle, one eligible warp with the fewest
-buffered ops and rotates among equals, so a testbench must not predict the interleaving between warps.
+different warps are fetched is free. The design picks, in each cycle, one eligible warp from the lowest
+occupancy grade (0 to 3, 4 to 7, 8 to 11 or 12 to 16 of its 16 entries taken, fetches in flight counted) and
+rotates among the warps of that grade, so a testbench must not predict the interleaving between warps.
 
-The cache has no way to invalidate a line other than reset. Instruction memory must not change while
-the warps that run from it are enabled, since an old copy may stay cached.
+The cache has no way to invalidate a line other than reset. Instruction memory that the design may have
+read since the last reset (every line that a warp has fetched and, with prefetch enabled, the line after each
+line that missed) must not change before the next reset, since an old copy may stay in the cache or the
+prefetch buffer.
 
 Redirect
 --------
@@ -360,7 +363,7 @@ L2 request link
 
 ``l2req_data`` moves to the L2 in every cycle in which ``l2req_valid`` and ``l2req_ready`` are both
 high. A word is held, unchanged, until it moves. ``l2req_ready`` may be low for any number of cycles and
-never depends on ``l2req_valid``. The design never waits for fill credits before offering a word.
+never depends on ``l2req_valid``. It must not wait for credits or for beats that the L2 owes. The design never waits for fill credits before offering a word.
 
 .. list-table:: Request words
    :header-rows: 1
@@ -382,17 +385,34 @@ never depends on ``l2req_valid``. The design never waits for fill credits before
      - resynchronization
      - all other bits zero
 
-Line requests, prefetches and read responses share the link. When a read response and a line request are
-both waiting, the order between them is free. Line requests go out in the order in which their lines
+Line requests, prefetches and read responses share the link. When a read response and a line request both
+wait, they alternate. A response is offered three cycles after its read beat was at the port when the link is
+free, and responses leave in the order of their reads. Line requests go out in the order in which their lines
 will be stored.
 
 A demand request is sent for a line that a warp misses and that is not already requested or held. With
 prefetch enabled, a demand request for line L that finds no other line waiting for a buffer and the fill
-buffer free is followed, as the next line request, by a prefetch request for L + 1, unless L + 1 is already
-requested or held. A prefetched line is held until a miss claims it or a later line request needs its
-buffer. So a line that has been requested is not requested again until some other line of its set has been
-requested (for a prefetch, until any other line has been requested). Every warp that misses gets its line,
-however many warps miss at once.
+buffer free is followed, as the next line request, by a prefetch request for L + 1 when the prefetch buffer is
+free or holds a full prefetch that no miss has claimed, unless L + 1 is already requested or held in a line
+buffer (a line in the cache can be prefetched again, and L + 1 of the last line is line 0). A prefetched line
+is held until a miss claims it or a later line request needs its buffer. So a line that has been requested is
+not requested again until some other line of its set has been requested (for a prefetch, until any other line
+has been requested).
+
+Every warp that misses gets its line, however many warps miss at once. Warps whose misses find every line
+place taken get turns in warp order, and a turn keeps one line place for its warp. Take an L2 that keeps
+``l2req_ready`` high and sends the four beats of each line back to back, the first at most λ cycles after
+the request word moves, and let W be the number of enabled warps. Then a warp that is redirected or enabled to
+a line that misses has its first op of that line in its buffer (``buf_empty`` falls, or its scheduler takes
+the op) within
+
+    B = (W + 1) × (3λ + 5 × ``NUM_WARPS`` + 66) + 3λ + 2 × ``NUM_WARPS`` + 61
+
+cycles of the redirect or of the configuration beat that enables it. The bound holds for a warp that stays
+enabled, is not redirected and holds fewer than four ops while it waits, since the arbiter may pass over a warp
+of a higher grade. It also assumes that its line is not replaced before the warp fetches it: if four other
+lines of its set are written between its line's write and its next fetch, the warp misses again and the bound
+starts again. With 32 warps, B is 7,889 cycles at λ = 3 and 3,777 cycles at λ = 17 with 12 warps enabled.
 
 L2 fill link
 ------------
@@ -423,6 +443,9 @@ design returns a credit with a one-cycle pulse for every beat that it has stored
      - resynchronization
      - ignored
 
+Bits that a kind does not name are ignored, and so is every field of a beat, redirect or scheduler request
+whose valid bit is low.
+
 Every line request is answered by four line beats, b = 0 to 3 in order, and lines are answered in the
 order of their requests. A configuration packet is one beat, and it may come between any two beats, also
 inside a line. The L2 may leave any number of cycles between beats.
@@ -433,7 +456,8 @@ Credits come back as follows.
 - A configuration write: two cycles after it is at the port, when it is applied.
 - A configuration read: in the cycle after its response word moves on the request link.
 
-Credit pulses from different beats come in separate cycles in the order above. The design can store a
+A credit that falls due while another is sent follows in the next cycle, so pulses come one a cycle and
+none is lost. The design can store a
 line beat in every cycle, so a line takes four cycles on the link when the L2 sends without gaps.
 
 Configuration
@@ -460,7 +484,8 @@ Configuration
      - 0x0
      - read as zero, writes are ignored
 
-A configuration write at the port in cycle c takes effect for the selection of cycle c + 2. Clearing a
+A configuration write at the port in cycle c takes effect for the selection of cycle c + 2. A change of
+prefetch enable applies to the misses of fetches selected from cycle c - 1 on. Clearing a
 warp's fetch enable stops new fetches for it, lets those in flight finish and leaves its ops in the
 buffer. A configuration read returns the value after every configuration write that was at the port
 before it.
@@ -565,11 +590,14 @@ Where requests meet
 Port timing
 -----------
 
-Every input goes straight into a register and every output comes straight from one, with two exceptions,
-both ending in registers at their own edge:
+Every input goes straight into a register and every output comes straight from one, with three exceptions,
+all ending in registers at their own edge:
 
-- each scheduler request feeds the ``buf_empty`` registers in the cycle it arrives,
-- ``l2req_ready`` decides whether the request register loads its next word.
+- each scheduler request feeds the ``buf_empty`` registers and its own request station in the cycle it
+  arrives,
+- ``l2req_ready`` decides whether the request register loads its next word,
+- the redirect's valid bit and warp number are decoded into the station's one-hot warp and valid registers,
+  and ``redir_valid`` enables the clock gate of the station's PC register.
 
 .. list-table:: Port budgets in mode func, from the mean clock arrival at the registers
    :header-rows: 1

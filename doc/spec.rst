@@ -161,15 +161,18 @@ epoch, returns its slots and then, in the same cycle, compares its line with eve
 buffer, prefetch buffer and request queue):
 
 1. a tracker holds the line: the warp waits on that tracker, and an unclaimed prefetch is claimed,
-2. else a tracker is free: it is taken for the line, the warp waits on it, and with prefetch enabled the next
-   line is taken too (see `Line trackers`_),
-3. else no tracker is free: the warp waits for any tracker to be freed, unless one is freed at the end of
-   this very cycle, in which case it is left eligible and simply fetches again.
+2. else one of trackers 0 to 3 is free: it is taken for the line, the warp waits on it, and with prefetch
+   enabled the next line is taken too (see `Line trackers`_),
+3. else, if it is the warp's turn and tracker 4 is free, tracker 4 is taken for the line and the warp waits
+   on it (see `Turns`_),
+4. else the warp becomes needy and waits for any of trackers 0 to 3 to be freed, unless one is freed at the
+   end of this very cycle, in which case it is left eligible and simply fetches again.
 
 The comparison is made at S3 and not earlier, so a tracker that is dropped or freed between S1 and S3 is
 never trusted. A claim in the same cycle as a drop of the same line wins. A warp's wait ends when its
-tracker's line has been written into the cache, when any tracker is freed (for a warp that waits for any),
-or in R1 of a redirect of the warp. The warp then fetches its rolled-back PC again and hits.
+tracker's line has been written into the cache, when any of trackers 0 to 3 is freed (for a warp that waits
+for any), when its turn opens, or in R1 of a redirect of the warp. The warp then fetches its rolled-back PC
+again. It hits, unless four other lines of its set were written since its line, in which case it misses again.
 
 Redirect
 ~~~~~~~~
@@ -189,17 +192,19 @@ S1 to S4 of the first new fetch follow in R2 to R5, and ``buf_empty`` falls in R
 Line trackers
 ~~~~~~~~~~~~~
 
-Four line trackers hold the lines that are wanted and not yet written. Each has a line address, a state and,
+Five line trackers hold the lines that are wanted and not yet written. Each has a line address, a state and,
 once it has one, a line buffer: free, queued (waiting for a buffer), requested (its request word queued or
 sent, its beats arriving), full (four beats stored), writing. A prefetch tracker is unclaimed until a miss
-claims it.
+claims it. Trackers 0 to 3 take any miss and every prefetch. Tracker 4 takes only the demand line of the warp
+whose turn it is, and only when 0 to 3 are busy. Otherwise the five are alike: every miss is compared with
+all of them, and they get buffers and are written by age.
 
 - Buffers are given to queued trackers oldest first, at most one a cycle. A new miss gets a buffer in its own
   cycle only when no tracker is queued. A demand line takes the fill buffer, or the prefetch
   buffer when the fill buffer is taken. The prefetch buffer may be taken from a full, unclaimed prefetch,
   which is then dropped.
-- A prefetch of line L + 1 is made in the cycle that a miss takes a free tracker for line L, when prefetch is
-  enabled, a second tracker is free, no tracker holds L + 1, the demand line goes to the fill buffer, and the
+- A prefetch of line L + 1 is made in the cycle that a miss takes a free tracker of 0 to 3 for line L, when
+  prefetch is enabled, a second tracker of 0 to 3 is free, no tracker holds L + 1, the demand line goes to the fill buffer, and the
   prefetch buffer is free or holds a full unclaimed prefetch.
 - A tracker's request word enters the request queue when the tracker gets its buffer, so line requests leave
   in the order in which their buffers will fill. A small FIFO of buffer numbers steers the arriving beats.
@@ -211,6 +216,44 @@ claims it.
   always finds a place.
 - A resynchronization beat is taken only if it reached the beat register after the design's own word moved.
   The beat of an earlier reset's word is dropped, and no credit is granted for it.
+
+Turns
+~~~~~
+
+A warp that finds trackers 0 to 3 busy has no claim on the tracker whose release ends its wait. It must be
+selected again and reach S3 before another warp's miss takes that tracker, and under a steady workload the
+same warps can lose every time. Turns give each such warp a tracker in a fixed order.
+
+A warp is needy from a miss that takes no tracker and waits on none (step 4 above) until its fetch hits or
+takes a tracker, or it is redirected. When no turn is open and tracker 4 is free, the first needy warp after
+the last turn's warp in warp order gets a turn (a warp that is at S3 in that cycle waits a cycle). Its wait is
+ended, so it is selected by the arbiter in the usual way, and its next fetch that reaches S3 takes a free
+tracker of 0 to 3, or else tracker 4. The turn ends when that fetch misses at S3 or writes its ops in S4, when
+the warp is redirected or disabled, or after ``NUM_WARPS`` + 4 cycles in which the arbiter may select. The
+last limit keeps a warp that is passed over, because it holds ops of a higher grade, from holding tracker 4:
+a warp of grade 0 wins the round robin within ``NUM_WARPS`` such cycles, since every win moves the start
+towards it, and its fetch reaches S3 three cycles later.
+
+The bound in the interface (L2 request link) follows from these steps, for a warp that stays enabled, is not
+redirected and holds fewer than four ops. Take an L2 that keeps ``l2req_ready`` high and sends each line's
+beats back to back, the first at most λ cycles after the request word moves.
+
+- A buffer turns round in at most λ + 15 cycles: its request word waits at most two cycles behind the other
+  line word and a read response, its last beat comes λ + 3 cycles after the word moves and is stored a cycle
+  later, and its write starts within five cycles (behind the other buffer's) and ends four cycles later.
+- Tracker 4 is freed within 3 (λ + 15) cycles of being taken. At most four older trackers can be ahead of it
+  for the two buffers, which serve them oldest first.
+- A turn lasts at most 5 (``NUM_WARPS`` + 4) cycles, because a line write stops the arbiter for four cycles
+  (W0 to W3) and lets it select in W4 at the latest.
+- With W warps enabled, at most W turns open before the warp's own: the one open when it became needy and one
+  for each other needy warp, since the order passes each warp once per round. Turns of warps that are disabled
+  end a cycle after they open, which adds at most 2 ``NUM_WARPS`` cycles.
+- Once its turn gives it a tracker, its line is written within 3 (λ + 15) cycles, and about 16 cycles more
+  cover the redirect to S3 and the fetch again to ``buf_empty``.
+
+The sum is B = (W + 1) (3λ + 5 ``NUM_WARPS`` + 66) + 3λ + 2 ``NUM_WARPS`` + 61 cycles. It is far above what
+the testbench measures, because a turn normally ends a few cycles after it opens and the four other trackers
+keep serving misses meanwhile.
 
 Fill writes
 ~~~~~~~~~~~
