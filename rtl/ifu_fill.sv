@@ -43,7 +43,7 @@ module ifu_fill #(
   localparam logic [2:0] WRITING = 3'd4;
   localparam int TRACKERS = 5;
   localparam int TURN = 4;
-  localparam int HOLD_LIMIT = NUM_WARPS + 4;
+  localparam int HOLD_LIMIT = NUM_WARPS + 8;
 
   // Unit reset
   (* keep *) logic rst_n_q;
@@ -435,9 +435,11 @@ module ifu_fill #(
   // A warp is needy from a miss that found no tracker until its fetch hits or
   // takes a tracker. When tracker 4 is free and no turn is open, the next needy
   // warp after the last turn's warp gets a turn and is released. The turn ends
-  // when its fetch reaches S3 or S4, or after NUM_WARPS + 4 cycles in which the
-  // arbiter may select, which is enough for a warp of the lowest grade to win the
-  // round robin. A warp that is at S3 in the opening cycle waits for the next one.
+  // when its fetch reaches S3 or S4, or after NUM_WARPS + 8 cycles in which the
+  // arbiter may select. That is enough for a warp of the lowest grade to win the
+  // round robin and reach S3, with four cycles for the slot returns of fetches
+  // killed by its miss. When the warp to get the turn misses at S3 in that cycle,
+  // the turn opens a cycle later.
   logic [NUM_WARPS-1:0] needy_q;
   logic [NUM_WARPS-1:0] turn_vec_q;
   logic [NUM_WARPS-1:0] turn_after_q;
