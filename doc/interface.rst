@@ -399,20 +399,21 @@ is held until a miss claims it or a later line request needs its buffer. So a li
 not requested again until some other line of its set has been requested (for a prefetch, until any other line
 has been requested).
 
-Every warp that misses gets its line, however many warps miss at once. Warps whose misses find every line
-place taken get turns in warp order, and a turn keeps one line place for its warp. Take an L2 that keeps
-``l2req_ready`` high and sends the four beats of each line back to back, the first at most λ cycles after
-the request word moves, and let W be the number of enabled warps. Then a warp that is redirected or enabled to
-a line that misses has its first op of that line in its buffer (``buf_empty`` falls, or its scheduler takes
-the op) within
+Every warp that misses gets its line, however many warps miss at once, within the bound below. Warps whose
+misses find every line place taken get turns in warp order, and a turn keeps one line place for its warp. Take
+an L2 that keeps ``l2req_ready`` high and sends the four beats of each line back to back, the first at most λ
+cycles after the request word moves, and let W be the number of enabled warps and N be ``NUM_WARPS``. Then a
+warp that is redirected or enabled to a line that misses has its first op of that line in its buffer
+(``buf_empty`` falls, or its scheduler takes the op) within
 
-    B = (W + 1) × (3λ + 5 × ``NUM_WARPS`` + 66) + 3λ + 2 × ``NUM_WARPS`` + 61
+    B = (W + 1) × (3λ + 5N + 90) + 3λ + 12N + 69
 
 cycles of the redirect or of the configuration beat that enables it. The bound holds for a warp that stays
 enabled, is not redirected and holds fewer than four ops while it waits, since the arbiter may pass over a warp
-of a higher grade. It also assumes that its line is not replaced before the warp fetches it: if four other
-lines of its set are written between its line's write and its next fetch, the warp misses again and the bound
-starts again. With 32 warps, B is 7,889 cycles at λ = 3 and 3,777 cycles at λ = 17 with 12 warps enabled.
+of a higher grade. It also assumes that the line is not replaced before the warp fetches it: if four other
+lines of its set are written between its line's write and the warp's next fetch, the warp misses again and the
+bound starts again. With 32 warps enabled, B is 9,009 cycles at λ = 3. With 12 of 32 warps enabled it is
+4,417 cycles at λ = 17, and with 24 of 24 it is 5,919 cycles at λ = 4.
 
 L2 fill link
 ------------

@@ -65,8 +65,8 @@ reset is therefore active from the second cycle after ``rst_n`` falls until the 
 (cycle 0 is the first with ``rst_n`` high), and every unit leaves reset in the same cycle. The per-unit reset
 registers carry a keep attribute, so synthesis does not merge them.
 
-Only control state is reset: valid bits, pointers, counts, epochs, waits, the configuration registers and
-credits. Data registers (the PC table, line buffers, way-read and decoded-op registers, the feedthrough) are
+Only control state is reset: valid bits, pointers, counts, epochs, waits, turns, the configuration registers
+and credits. Data registers (the PC table, line buffers, way-read and decoded-op registers, the feedthrough) are
 not reset.
 
 Pipeline
@@ -224,36 +224,42 @@ A warp that finds trackers 0 to 3 busy has no claim on the tracker whose release
 selected again and reach S3 before another warp's miss takes that tracker, and under a steady workload the
 same warps can lose every time. Turns give each such warp a tracker in a fixed order.
 
-A warp is needy from a miss that takes no tracker and waits on none (step 4 above) until its fetch hits or
-takes a tracker, or it is redirected. When no turn is open and tracker 4 is free, the first needy warp after
-the last turn's warp in warp order gets a turn (a warp that is at S3 in that cycle waits a cycle). Its wait is
-ended, so it is selected by the arbiter in the usual way, and its next fetch that reaches S3 takes a free
-tracker of 0 to 3, or else tracker 4. The turn ends when that fetch misses at S3 or writes its ops in S4, when
-the warp is redirected or disabled, or after ``NUM_WARPS`` + 4 cycles in which the arbiter may select. The
-last limit keeps a warp that is passed over, because it holds ops of a higher grade, from holding tracker 4:
-a warp of grade 0 wins the round robin within ``NUM_WARPS`` such cycles, since every win moves the start
-towards it, and its fetch reaches S3 three cycles later.
+A warp is needy from a miss that takes no tracker and waits on none (step 4 above) until a fetch of it hits,
+takes a tracker or waits on one, or it is redirected. When no turn is open and tracker 4 is free, the first
+needy warp after the last turn's warp in warp order gets a turn. If that warp's fetch misses at S3 in the same
+cycle, the turn opens a cycle later. The turn ends the warp's wait, so it is selected by the arbiter in the
+usual way, and its next fetch that reaches S3 takes a free tracker of 0 to 3, or else tracker 4. The turn ends
+when that fetch misses at S3 or writes its ops in S4, when the warp is redirected or disabled, or after
+``NUM_WARPS`` + 8 cycles in which the arbiter may select. The last limit keeps a warp that is passed over,
+because it holds ops of a higher grade, from holding tracker 4. A warp of grade 0 wins the round robin within
+``NUM_WARPS`` such cycles, since every win moves the start towards it, and its fetch reaches S3 three cycles
+later. The other four cycles cover the slot returns of fetches that its miss killed, which can keep it in
+grade 1 for the first two cycles of its turn.
 
 The bound in the interface (L2 request link) follows from these steps, for a warp that stays enabled, is not
 redirected and holds fewer than four ops. Take an L2 that keeps ``l2req_ready`` high and sends each line's
-beats back to back, the first at most λ cycles after the request word moves.
+beats back to back, the first at most λ cycles after the request word moves. N stands for ``NUM_WARPS``.
 
 - A buffer turns round in at most λ + 15 cycles: its request word waits at most two cycles behind the other
   line word and a read response, its last beat comes λ + 3 cycles after the word moves and is stored a cycle
   later, and its write starts within five cycles (behind the other buffer's) and ends four cycles later.
-- Tracker 4 is freed within 3 (λ + 15) cycles of being taken. At most four older trackers can be ahead of it
-  for the two buffers, which serve them oldest first.
-- A turn lasts at most 5 (``NUM_WARPS`` + 4) cycles, because a line write stops the arbiter for four cycles
-  (W0 to W3) and lets it select in W4 at the latest.
+- Tracker 4 is freed within 3 (λ + 15) cycles of being taken, since at most four older trackers can be ahead
+  of it for the two buffers, which serve them oldest first.
+- K cycles in which the arbiter may select come within 5K + 4 cycles. Two line writes back to back stop it
+  for at most eight cycles in a row, and a freed buffer needs λ + 6 cycles or more before its next write, so
+  at least three selecting cycles follow.
+- A turn therefore lasts at most 5 (N + 8) + 4 cycles.
 - With W warps enabled, at most W turns open before the warp's own: the one open when it became needy and one
-  for each other needy warp, since the order passes each warp once per round. Turns of warps that are disabled
-  end a cycle after they open, which adds at most 2 ``NUM_WARPS`` cycles.
-- Once its turn gives it a tracker, its line is written within 3 (λ + 15) cycles, and about 16 cycles more
-  cover the redirect to S3 and the fetch again to ``buf_empty``.
+  for each other needy warp, since the order passes each warp once a round. Turns of warps that are disabled
+  end a cycle after they open, which adds at most 2N cycles.
+- The warp waits for the arbiter twice: from the redirect to its miss, and from its line's write to its fetch
+  again. Each wait is at most N selecting cycles, so 5N + 4 cycles, plus six cycles from R0 or from S0 to the
+  fall of ``buf_empty``. Once its turn gives it a tracker, its line is written within 3 (λ + 15) cycles.
 
-The sum is B = (W + 1) (3λ + 5 ``NUM_WARPS`` + 66) + 3λ + 2 ``NUM_WARPS`` + 61 cycles. It is far above what
-the testbench measures, because a turn normally ends a few cycles after it opens and the four other trackers
-keep serving misses meanwhile.
+The sum is B = (W + 1) (3λ + 5N + 90) + 3λ + 12N + 69 cycles. It is far above what the testbench measures,
+because a turn normally ends a few cycles after it opens and trackers 0 to 3 keep serving misses meanwhile.
+The bound does not cover a line that is replaced before its warp fetches it again. That needs four other lines
+of its set to be written in the wait for the arbiter after the write, and the warp then misses again.
 
 Fill writes
 ~~~~~~~~~~~
