@@ -332,3 +332,46 @@ placement. Its findings and what became of them:
      - should fix
      - Comments repeated the explanation and named a review item.
      - Comments cut to one plain note in the PC table.
+
+Review of the line tracker turns
+--------------------------------
+
+Tracker 4 and the turns of the specification (Turns) had one review, from the requirements and the changed plan
+only, while the first layout run of the change was in placement. Its findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 40 42
+
+   * - id
+     - severity
+     - finding
+     - outcome
+   * - TR-1
+     - wrong document
+     - The bound left out the two waits for the arbiter, from the redirect to the miss and from the line's
+       write to the fetch again. With 31 other warps at grade 0 each can take 32 selecting cycles.
+     - B counts both, at 5N + 4 cycles each, and now reads (W + 1)(3λ + 5N + 90) + 3λ + 12N + 69.
+   * - TR-2
+     - minor
+     - Two line writes back to back block selection for eight cycles, so "W4 at the latest" is wrong, though the
+       factor of five holds because a freed buffer needs λ + 6 cycles before its next write.
+     - The derivation gives that argument, as 5K + 4 cycles for K selecting cycles.
+   * - TR-3
+     - wrong document
+     - The plan kept a warp needy after its miss waited on a tracker, so its turn would end a wait for a line
+       that is outstanding.
+     - The design already clears the flag on any miss that takes or waits on a tracker; the plan now says so.
+   * - TR-4
+     - wrong document
+     - "Every warp that misses gets its line" is withdrawn three sentences later, since a line can be replaced
+       before its warp fetches it again.
+     - The promise now names the bound and its conditions, the replacement among them. Not changed in the
+       design, and listed as open in the README.
+   * - TR-5
+     - minor
+     - When the turn's warp is at S3 in the opening cycle, the plan did not say whether the turn passes on or
+       waits. Slot returns of the fetches that its miss killed can keep the warp in grade 1 for two cycles, which
+       the limit of N + 4 selecting cycles did not cover.
+     - The turn opens a cycle later for the same warp, and the limit is N + 8 (commit 667e516, before the run of
+       record).

@@ -3,7 +3,8 @@ Protocol models
 
 The fill link and the fetch pipeline were checked with the Murphi models in ``formal/`` before their RTL was
 written. ``formal/run.sh`` generates each checker with rumur, compiles it with ``cc -O2 -mcx16`` and runs it
-with four threads. It fails on any error, deadlock, unreached cover or a run over five minutes.
+with four threads. It fails on any error, deadlock, failed liveness property, unreached cover or a run over
+five minutes.
 ``formal/run.sh findings`` sets each earlier rule back in turn and fails unless the model rejects it.
 
 Fill link model
@@ -45,9 +46,9 @@ Fetch pipeline model
 
 ``fetch_pipe.m`` has one rule for each clock cycle. The cycle's inputs (redirect, scheduler request,
 selected warp and line arrival) are chosen freely within the interface rules, and the rule computes the next
-state of S0 to S4, the PC table, the slot counts, the epochs, the trackers and waits, the fill write phases
-W0 to W4, the tags, the redirect station, the slice's queue and flag count, the request pipeline Q0 to Q3
-and the scheduler's registered flags. Each fetch carries its two epochs and its live bit, and in R1 the
+state of S0 to S4, the PC table, the slot counts, the epochs, the trackers, waits and turns, the fill write
+phases W0 to W4, the tags, the redirect station, the slice's queue and flag count, the request pipeline Q0 to
+Q3 and the scheduler's registered flags. Each fetch carries its two epochs and its live bit, and in R1 the
 station's new epochs reach S0 and the checks at S1 and S3, as in the design. Each op carries its PC and a
 flag that is set when a redirect leaves its path. The port is checked against a per-warp scoreboard.
 
@@ -62,26 +63,43 @@ It runs in three sizes, because one size that covers everything does not finish 
      - states
      - time
    * - miss
-     - 2 warps, 3 lines of one row, 1 way, 3 trackers, 3 slots, redirects to PC 3, scheduler by turns
-     - 3.4 million
-     - 100 s
+     - 2 warps, 3 lines of one row, 1 way, 2 shared trackers and a turn tracker, 3 slots, redirects to PC 3,
+       scheduler by turns, calm check with no bound from each needy warp
+     - 5.1 million
+     - 200 s
    * - progress
-     - as miss, with 2 ways and the calm check
+     - as miss, with 2 ways and the calm check from every state
      - 1.4 million
-     - 23 s
+     - 28 s
    * - redirect
      - 2 warps, every fetch hits, 4 slots, redirects to PCs 0 and 3, free scheduler, calm check
      - 1.3 million
-     - 45 s
+     - 52 s
+
+The two shared trackers stand for trackers 0 to 3 of the design, and the third for tracker 4. This is the
+smallest size at which a turn matters: a miss and its prefetch take both shared trackers, and when the other
+warp misses the third line it becomes needy, gets the next turn, fetches again and takes the turn tracker.
+With two ways the three lines never use up the shared trackers, so the progress run has no needy warp.
 
 Checks: ops at the port in program order from the redirect PC with no skip or repeat, no old-path op at the
 port from R2 on, no fetch of an old path passes S3, slots conserved (free count, live fetches, decoded ops,
 buffered ops and pop events add up to the capacity), slot count within range, no buffer overflow, flag count
 and pointers agree, a request within the flag rule always gets an op unless a redirect of the warp is at the
 port from one cycle after it to two cycles before it (a request made from R-1 to R2), no fetch reads the data
-macros in W1 to W4, no line in two ways, no line requested twice, and a waiting warp waits on a tracker that
-holds its line. In the calm check, redirects stop, the arbiter and the scheduler take turns, lines arrive at
-once, and every started warp must deliver an op within 60 cycles (40 with all hits).
+macros in W1 to W4, no line in two ways, no line in two trackers, no line requested twice, a waiting warp
+waits on a tracker that holds its line, and the turn tracker holds only a demand line of the warp whose turn
+it was when the tracker was taken.
+
+In the calm check, redirects stop, the arbiter and the scheduler take turns, lines arrive at once, and every
+started warp must deliver an op within 60 cycles (40 with all hits). In the miss run one way lets two warps
+evict each other's lines, so there the calm check has no bound. It starts from every state with a needy warp,
+and every needy warp must then be served, that is, hit, take a tracker or wait on the tracker that holds its
+line. This is a liveness property. Rumur only checks that a state meeting it can be reached from every state,
+with no fairness, so we check it once calm, where each state has one successor. It then holds on the one run of
+the calm schedule, which is our fairness assumption.
+
+The covers show a warp waiting for any tracker, both warps needy, the turn tracker taken and a needy warp in
+the calm check.
 
 Decisions
 ---------
@@ -97,7 +115,14 @@ Decisions
 - A demand takes the fill buffer, or the prefetch buffer when the fill buffer is taken. A warp waiting for any
   tracker is released by a drop as well as by a write. A queued tracker takes a buffer before the S3 miss of
   the same cycle.
-- Of two full claimed trackers, the lowest numbered is written first, not the older.
+- Of two full claimed trackers, the lowest numbered is written first, not the older, so the turn tracker goes
+  last.
+- A warp stops being needy when a fetch of it hits at S3. The design clears it a cycle later, when the ops are
+  written in S4, so a turn there can open for a warp that is hitting and end at its write.
+- A turn may open in R1 of its warp. It then lasts until the warp's next miss at S3 or write in S4, or its
+  limit.
+- Before the calm check a turn may end after any cycle, which covers every limit on its length. The calm check
+  counts WARPS + 8 (ten) cycles in which the arbiter may select.
 - Misses may happen before the link is synchronized. Their words queue behind the resynchronization word.
 - A line arrives in one step in the pipeline model. Its beats and credits are in the fill link model.
 
@@ -147,7 +172,8 @@ Each finding stays in the models as a constant that brings the earlier rule back
      - review case 3: a younger fetch in S1 overwrites the rolled-back PC of a waiting warp
      - already in the specification
    * - ``S1_PROBE``
-     - review case 5: the S1 probe misses a tracker taken before S3, and the line is requested twice
+     - review case 5: the S1 probe misses a tracker taken before S3, and the line is taken by a second
+       tracker
      - already in the specification
    * - ``OPREG_KEEPS_VALID``
      - review case 6: the op read in R0 is at the port in R2 with bit 63 set
@@ -160,6 +186,13 @@ Each finding stays in the models as a constant that brings the earlier rule back
 The interface should also say exactly when a request within the flag rule may return bit 63 low: for a
 request made in R-1 to R2 of a redirect of that warp.
 
+The rule before turns, in which a warp that finds every tracker busy only waits for any tracker to be freed,
+has no constant here because the model cannot show its fault. Set back by hand, it passes every check at three
+lines and at four, and only the cover of a queued demand, which needs a third tracker, is not reached. With two
+warps the other warp cannot keep both shared trackers busy with new lines while the waiting warp is released
+and fetches again. Starving a warp needs several warps that take each freed tracker first, which is beyond the
+state count, and an arbiter that is fair without being round robin, which rumur's liveness cannot express.
+
 What the models leave out
 -------------------------
 
@@ -168,5 +201,7 @@ decode, the occupancy grades and the round-robin order, more than one scheduler,
 (the arbiter may simply pick no warp in the free runs of the fetch model), the scheduler's free choice in the
 miss and progress runs, requests against the flag rule, the L2's ready pattern beyond any order of events,
 and beats in flight (a beat is received when sent). The pipeline model keeps lines of one row, so a fetch
-never hits a partly written line in the same row order as the design, and it has no reset. The fill link
-model has no cache, so a line may be missed again after it is written.
+never hits a partly written line in the same row order as the design, and it has no reset. It also leaves out
+fetch disable, which ends a turn, the turn limit before the calm check, and the occupancy argument behind the
+limit and behind the bound in the interface. The fill link model has no cache, so a line may be missed again
+after it is written. It has no turns either, and its trackers follow the rule before them.

@@ -224,12 +224,13 @@ A warp that finds trackers 0 to 3 busy has no claim on the tracker whose release
 selected again and reach S3 before another warp's miss takes that tracker, and under a steady workload the
 same warps can lose every time. Turns give each such warp a tracker in a fixed order.
 
-A warp is needy from a miss that takes no tracker and waits on none (step 4 above) until a fetch of it hits,
-takes a tracker or waits on one, or it is redirected. When no turn is open and tracker 4 is free, the first
+A warp is needy from a miss that takes no tracker and waits on none (step 4 above) until a fetch of it writes
+its ops in S4, takes a tracker or waits on one, or it is redirected. When no turn is open and tracker 4 is free, the first
 needy warp after the last turn's warp in warp order gets a turn. If that warp's fetch misses at S3 in the same
 cycle, the turn opens a cycle later. The turn ends the warp's wait, so it is selected by the arbiter in the
 usual way, and its next fetch that reaches S3 takes a free tracker of 0 to 3, or else tracker 4. The turn ends
-when that fetch misses at S3 or writes its ops in S4, when the warp is redirected or disabled, or after
+when that fetch misses at S3 or writes its ops in S4, when the warp is redirected or disabled after the turn
+has opened, or after
 ``NUM_WARPS`` + 8 cycles in which the arbiter may select. The last limit keeps a warp that is passed over,
 because it holds ops of a higher grade, from holding tracker 4. A warp of grade 0 wins the round robin within
 ``NUM_WARPS`` such cycles, since every win moves the start towards it, and its fetch reaches S3 three cycles

@@ -1,22 +1,24 @@
 -- Naartjie-IFU fetch pipeline, one rule a clock cycle: arbiter slots, epochs,
--- S0 to S4, miss and replay, line trackers, fill writes, redirect station and
--- one scheduler's buffer slice.
+-- S0 to S4, miss and replay, line trackers and turns, fill writes, redirect
+-- station and one scheduler's buffer slice.
 
 const
   WARPS: 2;
   ENTRIES: 3;           -- buffer entries and slots per warp, 16 in the design
   PCS: 6;               -- instruction addresses
   LINES: 3;             -- one row of two instructions per line
-  TRACKERS: 3;
+  TRACKERS: 3;          -- the last is kept for turns, like tracker 4 of the design
+  TURN: TRACKERS - 1;
+  TURN_LIMIT: WARPS + 8; -- selection cycles a turn is held, NUM_WARPS + 8 in the design
   WAYS: 1;
   TARGETS: 1;
-  BOUND: 40;            -- calm cycles allowed between two ops of a warp
+  BOUND: 0;             -- calm cycles allowed between two ops of a warp, 0 for no bound
   IDLE_SELECT: 0;       -- the arbiter may leave a cycle empty (fetch disabled)
   FREE_REQUESTS: 0;     -- the scheduler may break the flag rule
   CHOOSE_REQUESTS: 0;   -- the scheduler picks its requests freely, else by turns
   MISSES: 1;            -- 0: every fetch hits
   REDIRECTED: 2;        -- warps that see redirects after the first one
-  CALM: 0;              -- check progress from every state
+  CALM: 1;              -- the calm schedule may start, see the calm rule
 
   -- earlier rules, set by run.sh to show each finding again
   SINGLE_EPOCH: 0;      -- slot returns checked against the fetch epoch
@@ -77,6 +79,7 @@ type
     prefetch: boolean;
     claimed: boolean;
     buffer: Buffer;
+    taker: Warp;        -- kept for the turn tracker only
   end;
 
   WarpEntry: record
@@ -84,6 +87,7 @@ type
     pc: Pc;
     wait: WaitState;
     wait_tracker: Tracker;
+    needy: boolean;
     free: Slots;
   end;
 
@@ -120,6 +124,11 @@ type
     victim: Way;
     phase: Phase;
     writing: Tracker;
+    turn: record
+      open: boolean;
+      warp: Warp;       -- kept after the turn ends, for the order
+      count: 0..TURN_LIMIT;
+    end;
     q1: Request;
     q2: Request;
     opreg: Request;
@@ -246,7 +255,7 @@ begin
   undefine n.trackers[t];
   n.trackers[t].state := T_FREE;
   for w: Warp do
-    if n.warps[w].wait = WAIT_ANY then
+    if n.warps[w].wait = WAIT_ANY & t != TURN then
       n.warps[w].wait := RUNNING;
     end;
     if n.warps[w].wait = WAIT_LINE then
@@ -326,6 +335,7 @@ var d: Tracker;
 var p: Tracker;
 var found: boolean;
 var to_fill: boolean;
+var next_turn: Warp;
 var count: -2..2*ENTRIES;
 var total: -1..2*ENTRIES;
 var pc0: Pc;
@@ -354,6 +364,7 @@ begin
       end;
     elsif f.hit then
       assert !f.old "fetch of an old path passes S3";
+      n.warps[w].needy := false;
       n.s4.valid := true;
       n.s4.warp := w;
       n.s4.count := Take(f.pc);
@@ -395,7 +406,7 @@ begin
     n.ways[st.victim].line := st.trackers[st.writing].line;
     n.victim := (st.victim + 1) % WAYS;
     FreeTracker(n, st.writing);
-    freed := true;
+    freed := st.writing != TURN;
   end;
 
   -- claim, which wins over a drop in the same cycle
@@ -423,21 +434,28 @@ begin
     if hold then
       n.warps[w].wait := WAIT_LINE;
       n.warps[w].wait_tracker := holder;
+      n.warps[w].needy := false;
     else
       found := false;
       for t: Tracker do
-        if !found & st.trackers[t].state = T_FREE & n.trackers[t].state = T_FREE then
+        if !found & t != TURN & st.trackers[t].state = T_FREE & n.trackers[t].state = T_FREE then
           d := t;
           found := true;
         end;
+      end;
+      if !found & st.turn.open & st.turn.warp = w & st.trackers[TURN].state = T_FREE then
+        d := TURN;
+        found := true;
       end;
       if found then
         n.trackers[d].state := T_QUEUED;
         n.trackers[d].line := line;
         n.trackers[d].prefetch := false;
         n.trackers[d].claimed := true;
+        if d = TURN then n.trackers[d].taker := w; end;
         n.warps[w].wait := WAIT_LINE;
         n.warps[w].wait_tracker := d;
+        n.warps[w].needy := false;
         to_fill := false;
         if !(exists t: Tracker do t != d & n.trackers[t].state = T_QUEUED end) then
           if !n.owner[0].busy then
@@ -451,7 +469,7 @@ begin
         -- next-line prefetch
         found := false;
         for t: Tracker do
-          if !found & st.trackers[t].state = T_FREE & n.trackers[t].state = T_FREE then
+          if !found & t != TURN & st.trackers[t].state = T_FREE & n.trackers[t].state = T_FREE then
             p := t;
             found := true;
           end;
@@ -465,9 +483,41 @@ begin
           n.trackers[p].claimed := false;
           GiveBuffer(n, p, 1);
         end;
-      elsif !freed then
-        n.warps[w].wait := WAIT_ANY;
+      else
+        n.warps[w].needy := true;
+        if !freed then n.warps[w].wait := WAIT_ANY; end;
       end;
+    end;
+  end;
+
+  -- turns, with the limit counted only once calm
+  if st.turn.open then
+    if miss & miss_warp = st.turn.warp
+       | st.s4.valid & st.s4.warp = st.turn.warp
+       | R1(st.turn.warp)
+       | st.calm & st.turn.count = TURN_LIMIT then
+      n.turn.open := false;
+      undefine n.turn.count;
+    elsif st.calm & !(st.phase >= 1 & st.phase <= 4) then
+      n.turn.count := st.turn.count + 1;
+    end;
+  elsif st.trackers[TURN].state = T_FREE then
+    found := false;
+    for k: Warp do
+      w := (st.turn.warp + 1 + k) % WARPS;
+      if !found & st.warps[w].needy then
+        next_turn := w;
+        found := true;
+      end;
+    end;
+
+    -- a warp that misses at S3 gets its turn a cycle later
+    if found & !(miss & miss_warp = next_turn) then
+      n.turn.open := true;
+      n.turn.warp := next_turn;
+      if st.calm then n.turn.count := 0; end;
+      n.warps[next_turn].wait := RUNNING;
+      undefine n.warps[next_turn].wait_tracker;
     end;
   end;
 
@@ -525,6 +575,7 @@ begin
       n.warps[i].started := true;
       n.warps[i].wait := RUNNING;
       undefine n.warps[i].wait_tracker;
+      n.warps[i].needy := false;
     elsif miss & miss_warp = i then
       n.warps[i].pc := st.s3.pc;
     elsif st.s1.valid then
@@ -699,7 +750,7 @@ begin
   if CHOOSE_REQUESTS = 0 & qw < WARPS then
     n.sched_turn := (qw + 1) % WARPS;
   end;
-  if st.calm then
+  if st.calm & BOUND > 0 then
     for i: Warp do
       if n.warps[i].started then
         if delivered[i] then
@@ -721,6 +772,7 @@ begin
   for i: Warp do
     st.warps[i].started := false;
     st.warps[i].wait := RUNNING;
+    st.warps[i].needy := false;
     st.warps[i].free := ENTRIES;
     st.slices[i].count := 0;
     st.slices[i].flags := 0;
@@ -745,6 +797,8 @@ begin
   end;
   st.victim := 0;
   st.phase := 0;
+  st.turn.open := false;
+  st.turn.warp := WARPS - 1;
   st.q1.valid := false;
   st.q2.valid := false;
   st.opreg.valid := false;
@@ -770,18 +824,32 @@ ruleset rw: WarpOrNone; rt: 0..TARGETS-1; qw: WarpOrNone; sw: WarpOrNone; arrive
   end;
 end;
 
+-- Before calm a turn may end after any cycle, which covers every limit.
+rule "turn ends"
+  !st.calm & st.turn.open
+==>
+begin
+  st.turn.open := false;
+end;
+
 -- Once calm, there are no redirects, the arbiter and the scheduler take turns,
--- lines come at once, and every started warp must keep delivering ops.
+-- lines come at once, and every started warp must keep delivering ops. With
+-- no bound the check starts only from a state with a needy warp, for the
+-- liveness property below.
 rule "calm"
   CALM = 1 & !st.calm
+  & (BOUND > 0 | exists i: Warp do st.warps[i].needy end)
 ==>
 begin
   st.calm := true;
-  for i: Warp do
-    st.idle[i] := 0;
+  if BOUND > 0 then
+    for i: Warp do
+      st.idle[i] := 0;
+    end;
   end;
   st.fetch_turn := 0;
   st.sched_turn := 0;
+  if st.turn.open then st.turn.count := 0; end;
 end;
 
 rule "calm cycle"
@@ -809,6 +877,18 @@ invariant "a waiting warp waits on a tracker that holds its line"
       & st.trackers[st.warps[i].wait_tracker].line = LineOf(st.warps[i].pc)
   end;
 
+invariant "the turn tracker holds a demand line of its turn's warp"
+  st.trackers[TURN].state != T_FREE ->
+    !st.trackers[TURN].prefetch & st.trackers[TURN].claimed & st.trackers[TURN].taker = st.turn.warp;
+
+invariant "no line in two trackers"
+  forall t: Tracker do
+    forall u: Tracker do
+      t < u & st.trackers[t].state != T_FREE & st.trackers[u].state != T_FREE
+        -> st.trackers[t].line != st.trackers[u].line
+    end
+  end;
+
 invariant "slots conserved"
   forall i: Warp do
     st.warps[i].started ->
@@ -827,11 +907,29 @@ cover "redirect of a warp with a full buffer"
 cover "redirect with fetches in S1, S2 and S3"
   st.station.valid & st.s1.valid & st.s2.valid & st.s3.valid
   & st.s1.warp = st.station.warp & st.s2.warp = st.station.warp & st.s3.warp = st.station.warp;
+
+-- With two ways, three lines never use up the shared trackers.
 cover "warp waits for any tracker"
-  MISSES = 0 | LINES <= TRACKERS | exists i: Warp do st.warps[i].wait = WAIT_ANY end;
+  MISSES = 0 | WAYS > 1 | exists i: Warp do st.warps[i].wait = WAIT_ANY end;
+cover "both warps needy"
+  MISSES = 0 | WAYS > 1 | forall i: Warp do st.warps[i].needy end;
+cover "turn tracker taken"
+  MISSES = 0 | WAYS > 1 | st.trackers[TURN].state != T_FREE;
+cover "needy warp in the calm check"
+  MISSES = 0 | WAYS > 1 | CALM = 0 | st.calm & exists i: Warp do st.warps[i].needy end;
 cover "prefetch claimed"
   MISSES = 0 | exists t: Tracker do st.trackers[t].state != T_FREE & st.trackers[t].prefetch & st.trackers[t].claimed end;
 cover "queued demand while a prefetch is full"
-  MISSES = 0 | CALM = 1 | (exists t: Tracker do st.trackers[t].state = T_QUEUED end) & Droppable(1);
+  MISSES = 0 | WAYS > 1 | (exists t: Tracker do st.trackers[t].state = T_QUEUED end) & Droppable(1);
 cover "op delivered after a miss"
   MISSES = 0 | st.opreg.valid & st.opreg.read & st.arrival_count > 0;
+
+-- Rumur only asks that a state meeting a liveness property be reachable from
+-- every state, and it has no fairness. We check it once calm, where each state
+-- has one successor, so it holds on the one run of the calm schedule: no
+-- redirects, the arbiter and the scheduler take turns among the warps that may
+-- go, and each requested line arrives at once.
+ruleset i: Warp do
+  liveness "a needy warp is served"
+    !st.calm | !st.warps[i].needy;
+end;

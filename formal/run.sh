@@ -16,7 +16,7 @@ fetch_pipe:LATE_EPOCH fetch_pipe:NO_SLOT_RESET fetch_pipe:Q1_READS_IN_R1"
 
 check() {
   local name=$1 source=$2 expect=$3
-  rumur --threads 4 --deadlock-detection stuck "$source" --output "$out/$name.c" >"$out/$name.gen.log" 2>&1 \
+  rumur --threads 4 --deadlock-detection stuck --pack-state off "$source" --output "$out/$name.c" >"$out/$name.gen.log" 2>&1 \
     || { echo "FAIL $name: rumur did not generate the checker"; return 1; }
   cc -std=c11 -O2 -mcx16 "$out/$name.c" -o "$out/$name" -lpthread \
     || { echo "FAIL $name: the checker did not compile"; return 1; }
@@ -49,7 +49,7 @@ if [ "${1:-}" = findings ]; then
     value=1
     [ "$setting" != "$constant" ] && value=${setting#*=}
     sed "s/^  $constant: [0-9]*;/  $constant: $value;/" "$here/$model.m" >"$out/$model.$constant.m"
-    [ "$constant" = NO_SLOT_RESET ] && sed -i 's/^  CALM: 0;/  CALM: 1;/; s/^  WAYS: 1;/  WAYS: 2;/; s/^  BOUND: [0-9]*;/  BOUND: 60;/' "$out/$model.$constant.m"
+    [ "$constant" = NO_SLOT_RESET ] && sed -i 's/^  WAYS: 1;/  WAYS: 2;/; s/^  BOUND: [0-9]*;/  BOUND: 60;/' "$out/$model.$constant.m"
     grep -q "^  $constant: $value;" "$out/$model.$constant.m" || { echo "FAIL no constant $constant in $model"; failed=1; continue; }
     check "$model.$constant" "$out/$model.$constant.m" reject || failed=1
   done
@@ -58,14 +58,14 @@ else
   check fetch_pipe "$here/fetch_pipe.m" pass || failed=1
 
   # progress from every state needs two ways, or two warps evict each other's lines
-  sed -e 's/^  WAYS: 1;/  WAYS: 2;/' -e 's/^  CALM: 0;/  CALM: 1;/' -e 's/^  BOUND: [0-9]*;/  BOUND: 60;/' \
+  sed -e 's/^  WAYS: 1;/  WAYS: 2;/' -e 's/^  BOUND: [0-9]*;/  BOUND: 60;/' \
     "$here/fetch_pipe.m" >"$out/fetch_pipe_progress.m"
   check fetch_pipe_progress "$out/fetch_pipe_progress.m" pass || failed=1
 
   # redirects and the buffer at full size, every fetch a hit
   sed -e 's/^  MISSES: 1;/  MISSES: 0;/' -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's/^  PCS: 6;/  PCS: 8;/' \
     -e 's/^  LINES: 3;/  LINES: 4;/' -e 's/^  TARGETS: 1;/  TARGETS: 2;/' -e 's/^  CHOOSE_REQUESTS: 0;/  CHOOSE_REQUESTS: 1;/' \
-    -e 's/^  CALM: 0;/  CALM: 1;/' "$here/fetch_pipe.m" >"$out/fetch_pipe_redirect.m"
+    -e 's/^  BOUND: [0-9]*;/  BOUND: 40;/' "$here/fetch_pipe.m" >"$out/fetch_pipe_redirect.m"
   check fetch_pipe_redirect "$out/fetch_pipe_redirect.m" pass || failed=1
 fi
 exit $failed
