@@ -45,13 +45,13 @@
       "+test=refill",
       "+test=redirect",
       "+test=sched",
-      "+test=ccf",
       "+test=config",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=line_wait"
     ]
   },
   "spec": "doc/spec.rst",

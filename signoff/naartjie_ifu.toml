@@ -87,11 +87,11 @@ plusargs = [
   "+test=refill",
   "+test=redirect",
   "+test=sched",
-  "+test=ccf",
   "+test=config",
   "+test=reset",
   "+test=random +seed=1",
   "+test=random +seed=2",
   "+test=random +seed=3",
   "+test=random +seed=4",
+  "+test=line_wait",
 ]

@@ -191,6 +191,9 @@ module naartjie_ifu_tb;
   // Prefetch and re-request rules since the last resynchronization word
   localparam int IDLE_GAP = 30;
   localparam int PREFETCH_SETTLE = 40;
+  localparam int WRITE_SETTLE = 8;
+  // a fetch is written into the buffer at most this many cycles after its tag read
+  localparam int FETCH_DEPTH = 8;
   int set_words [32] = '{default: 0};
   int set_mark[longint unsigned];
   bit last_was_prefetch[longint unsigned];
@@ -202,8 +205,14 @@ module naartjie_ifu_tb;
   longint unsigned next_line = 0;
   longint last_line_beat = -1000;
   bit offer_idle = 1'b0;
+  bit offer_known = 1'b0;
+  bit offer_left = 1'b0;
   longint prefetch_since = 0;
   int prefetch_checks = 0;
+  int prefetch_unjudged = 0;
+  longint asked_at[longint unsigned];
+  longint prefetch_clear_at = -1;
+  bit prefetch_left = 1'b0;
 
   // Configuration model
   bit cfg_prefetch = 1'b1;
@@ -222,6 +231,9 @@ module naartjie_ifu_tb;
   longint redir_ring [32][4];
   int redir_ptr [32] = '{default: 0};
   longint last_redirect = -100;
+  longint warp_redirect [32] = '{default: -100};
+  int ops_at_redirect [32] = '{default: 0};
+  bit redirect_queued [32] = '{default: 1'b0};
 
   // Scheduler models
   typedef struct {
@@ -230,6 +242,7 @@ module naartjie_ifu_tb;
     bit compliant;
     bit accepted;
     longint cycle;
+    longint fetched_after;
   } req_rec_t;
 
   typedef struct {
@@ -249,6 +262,7 @@ module naartjie_ifu_tb;
   req_rec_t prev_req [4];
   req_rec_t req_log [4][8];
   force_t force_q[$];
+  longint empty_at [32] = '{default: -100};
 
   // Scoreboard
   pc_t exp_pc [32];
@@ -257,6 +271,22 @@ module naartjie_ifu_tb;
   int port_ops = 0;
   int old_ops_dropped = 0;
   int empty_answers = 0;
+
+  // Waits for a missing line, against the interface's bound
+  typedef enum int {START_REDIRECT, START_ENABLE, START_CROSSING} wait_start_t;
+  bit miss_watch = 1'b0;
+  logic [31:0] miss_mask = '0;
+  int miss_latency = 0;
+  int miss_bound = 0;
+  bit miss_on [32] = '{default: 1'b0};
+  longint miss_start [32];
+  longint miss_from [32];
+  longint unsigned miss_line [32];
+  wait_start_t miss_kind [32];
+  int miss_judged = 0;
+  int miss_worst [2] = '{default: -1};
+  int miss_worst_warp [2];
+  longint unsigned miss_worst_line [2];
 
   // Figures
   bit window_on = 1'b0;
@@ -540,6 +570,7 @@ module naartjie_ifu_tb;
       process_fill();
       process_redirect();
       process_ops();
+      check_waits();
     end
 
     p_req_valid = o_req_valid;
@@ -654,6 +685,9 @@ module naartjie_ifu_tb;
     if (o_req_valid && !(p_req_valid && !p_req_ready)) begin
       offer_idle = resync_state == 0 && l2_lines.size() == 0 && l2_beat == 0 && cyc - last_line_beat >= IDLE_GAP &&
                    cfg_prefetch && cyc - prefetch_since >= PREFETCH_SETTLE;
+      offer_known = !prior_prefetch_valid || (prefetch_clear_at >= 0 && cyc - prefetch_clear_at >= WRITE_SETTLE &&
+                    (prefetch_left || set_words[prior_prefetch[4:0]] == set_mark[prior_prefetch]));
+      offer_left = prefetch_left;
     end
 
     if (o_req_valid && l2req_ready && !in_reset(cyc))
@@ -713,6 +747,7 @@ module naartjie_ifu_tb;
         check_line_order(line, word[62]);
         line_out[line] = -1;
         requested[line] = 1'b1;
+        asked_at[line] = cyc;
         line_count[line] = line_count.exists(line) ? line_count[line] + 1 : 1;
         if (word[63:62] == 2'd0 && !demand_at.exists(line))
           demand_at[line] = cyc;
@@ -728,10 +763,15 @@ module naartjie_ifu_tb;
     endcase
   endtask
 
+  function automatic longint unsigned line_after(longint unsigned line);
+    return (line + 1) & ((64'd1 << 41) - 1);
+  endfunction
+
   // A demand line for an idle link brings its next line as a prefetch, and a line that must still be
   // cached or held in the prefetch buffer is never requested again
   task automatic check_line_order(longint unsigned line, bit prefetch);
     int set;
+    bit held;
     set = int'(line[4:0]);
 
     if (next_expected) begin
@@ -749,9 +789,15 @@ module naartjie_ifu_tb;
         fail($sformatf("demand line %h requested right after its own prefetch", line));
     end
 
-    if (!prefetch && offer_idle && !(prior_prefetch_valid && prior_prefetch == line + 1)) begin
-      next_expected = 1'b1;
-      next_line = line + 1;
+    // The ports do not show a miss claiming the held prefetch, only ops from its line once it is written
+    held = prior_prefetch_valid && prior_prefetch == line_after(line) && !offer_left;
+    if (!prefetch && offer_idle && !held) begin
+      if (offer_known) begin
+        next_expected = 1'b1;
+        next_line = line_after(line);
+      end else begin
+        prefetch_unjudged++;
+      end
     end
 
     set_words[set]++;
@@ -762,6 +808,11 @@ module naartjie_ifu_tb;
     if (prefetch) begin
       prior_prefetch_valid = 1'b1;
       prior_prefetch = line;
+      prefetch_clear_at = -1;
+      prefetch_left = 1'b0;
+    end else if (prior_prefetch_valid && line == prior_prefetch) begin
+      prefetch_clear_at = cyc;
+      prefetch_left = 1'b1;
     end
   endtask
 
@@ -785,6 +836,9 @@ module naartjie_ifu_tb;
     last_was_prefetch.delete();
     prior_line_valid = 1'b0;
     prior_prefetch_valid = 1'b0;
+    prefetch_clear_at = -1;
+    prefetch_left = 1'b0;
+    asked_at.delete();
     next_expected = 1'b0;
     say($sformatf("INFO cycle %0d: resynchronization word taken in cycle %0d after reset", cyc, cyc - reset_rise));
   endtask
@@ -825,7 +879,7 @@ module naartjie_ifu_tb;
         if (fill_sent_pkt.addr == 8'h00)
           cfg_prefetch = fill_sent_pkt.value[0];
         else if (fill_sent_pkt.addr == 8'h01)
-          cfg_fetch_en = fill_sent_pkt.value & warp_mask;
+          enable_written(fill_sent_pkt.value & warp_mask);
         due_at[cyc + 2] = due_at.exists(cyc + 2) ? due_at[cyc + 2] + 1 : 1;
         in_flight++;
       end
@@ -835,6 +889,23 @@ module naartjie_ifu_tb;
         in_flight++;
       end
     endcase
+  endtask
+
+  // The bound holds only while the warp stays enabled
+  task automatic enable_written(logic [31:0] value);
+    for (int w = 0; w < 32; w++) begin
+      if (!miss_watch || !miss_on[w])
+        continue;
+      if (!value[w]) begin
+        miss_on[w] = 1'b0;
+      end else if (!cfg_fetch_en[w]) begin
+        miss_start[w] = cyc;
+        miss_kind[w] = START_ENABLE;
+        if (miss_from[w] < cyc)
+          miss_from[w] = cyc;
+      end
+    end
+    cfg_fetch_en = value;
   endtask
 
   task automatic process_redirect();
@@ -847,6 +918,83 @@ module naartjie_ifu_tb;
     redir_ring[w][redir_ptr[w]] = cyc;
     redir_ptr[w] = (redir_ptr[w] + 1) & 3;
     last_redirect = cyc;
+    warp_redirect[w] = cyc;
+    ops_at_redirect[w] = warp_ops[w];
+    redirect_queued[w] = 1'b0;
+    if (miss_watch && miss_mask[w]) begin
+      if (cfg_fetch_en[w])
+        start_wait(w, longint'(redir_pc[47:7]), cyc, START_REDIRECT);
+      else
+        start_wait(w, longint'(redir_pc[47:7]), -1, START_REDIRECT);
+    end
+  endtask
+
+  // Waits for a missing line: a warp's wait counts from its redirect or its enabling beat, or from the
+  // cycle its last op of the line before is at the port, and ends when buf_empty shows an op of the line.
+  // A warp that runs off the end of its line is held to the same bound, as its buffer is empty by then.
+  function automatic int bound_for(int enabled, int latency);
+    return (enabled + 1) * (3 * latency + 5 * num_warps + 90) + 3 * latency + 12 * num_warps + 69;
+  endfunction
+
+  task automatic start_wait(int w, longint unsigned line, longint start, wait_start_t kind);
+    miss_on[w] = 1'b1;
+    miss_line[w] = line;
+    miss_start[w] = start;
+    miss_kind[w] = kind;
+    miss_from[w] = start;
+    // buf_empty shows the old path until R2
+    if (warp_redirect[w] + GRACE_AFTER > miss_from[w])
+      miss_from[w] = warp_redirect[w] + GRACE_AFTER;
+  endtask
+
+  task automatic end_wait(int w, longint arrival);
+    int waited;
+    int group;
+    waited = (arrival > miss_start[w]) ? int'(arrival - miss_start[w]) : 0;
+    group = (miss_kind[w] == START_CROSSING) ? 1 : 0;
+    if (waited > miss_worst[group]) begin
+      miss_worst[group] = waited;
+      miss_worst_warp[group] = w;
+      miss_worst_line[group] = miss_line[w];
+    end
+    miss_judged++;
+    miss_on[w] = 1'b0;
+  endtask
+
+  function automatic string start_text(wait_start_t kind);
+    case (kind)
+      START_REDIRECT: return "its redirect";
+      START_ENABLE: return "its enabling beat";
+      default: return "its last op of the line before";
+    endcase
+  endfunction
+
+  task automatic check_waits();
+    if (!miss_watch)
+      return;
+    for (int w = 0; w < 32; w++) begin
+      if (!miss_on[w] || miss_start[w] < 0 || cyc < miss_from[w])
+        continue;
+      if (!o_empty[w])
+        end_wait(w, cyc);
+      else if (cyc - miss_start[w] > miss_bound)
+        fail($sformatf("warp %0d has no op of line %h in its buffer %0d cycles after %s in cycle %0d, beyond B = %0d",
+                       w, miss_line[w], cyc - miss_start[w], start_text(miss_kind[w]), miss_start[w], miss_bound));
+    end
+  endtask
+
+  // An op from the last prefetch's line shows that the line has left the prefetch buffer if no other
+  // copy was requested since reset. Otherwise, if it was fetched after the request, it shows that the
+  // line was in the cache, so the prefetch buffer is free or holds it unclaimed.
+  task automatic note_prefetch_written(longint unsigned line, longint fetched_after);
+    if (!prior_prefetch_valid || line != prior_prefetch || prefetch_clear_at >= 0)
+      return;
+    if (line_count[line] == 1) begin
+      prefetch_clear_at = cyc;
+      prefetch_left = 1'b1;
+    end else if (fetched_after > asked_at[line]) begin
+      prefetch_clear_at = cyc;
+    end
   endtask
 
   task automatic process_ops();
@@ -856,11 +1004,21 @@ module naartjie_ifu_tb;
     bit has;
     int w;
     longint q;
+    longint unsigned line;
+
+    for (int k = 0; k < 32; k++)
+      if (o_empty[k])
+        empty_at[k] = cyc;
 
     for (int s = 0; s < 4; s++) begin
       entry = req_log[s][(cyc - SCHED_LATENCY) & 7];
       req_log[s][cyc & 7] = cur_req[s];
       req_log[s][cyc & 7].accepted = accepting(cyc);
+      // the op for this request was written after the warp's buffer last showed empty
+      w = cur_req[s].warp;
+      req_log[s][cyc & 7].fetched_after = empty_at[w] - FETCH_DEPTH;
+      if (warp_redirect[w] > req_log[s][cyc & 7].fetched_after)
+        req_log[s][cyc & 7].fetched_after = warp_redirect[w];
       op = o_op[s];
 
       if (!op[63] && op != '0)
@@ -898,10 +1056,16 @@ module naartjie_ifu_tb;
         if (op !== expected)
           fail($sformatf("warp %0d op at PC %h is %h, expected %h (instruction %h)", w, exp_pc[w], op, expected,
                          imem_word(exp_pc[w], mem_key)));
-        if (!requested.exists(longint'(exp_pc[w][47:7])))
-          fail($sformatf("warp %0d op from line %h, which was not requested since reset", w, exp_pc[w][47:7]));
+        line = longint'(exp_pc[w][47:7]);
+        if (!requested.exists(line))
+          fail($sformatf("warp %0d op from line %h, which was not requested since reset", w, line));
+        note_prefetch_written(line, entry.fetched_after);
+        if (miss_on[w] && miss_start[w] >= 0 && miss_line[w] == line)
+          end_wait(w, q - 1);
         exp_pc[w] = exp_pc[w] + 48'd8;
         warp_ops[w]++;
+        if (miss_watch && miss_mask[w] && exp_pc[w][6:0] == 7'd0 && cfg_fetch_en[w])
+          start_wait(w, line_after(line), cyc, START_CROSSING);
       end else begin
         empty_answers++;
         if (entry.compliant && !reset_onset(cyc) &&
@@ -1415,6 +1579,8 @@ module naartjie_ifu_tb;
     say($sformatf("INFO ops %0d, old-path ops discarded %0d, empty answers %0d, line requests %0d (%0d prefetch), dropped beats %0d",
              port_ops, old_ops_dropped, empty_answers, line_words, prefetch_words, beats_dropped));
     say($sformatf("INFO %0d demand lines on an idle link checked for their prefetch", prefetch_checks));
+    say($sformatf("INFO %0d more not checked, as the last prefetch may still have been claimed and unwritten",
+                  prefetch_unjudged));
     say($sformatf("FIGURE cycles %0d", now));
     say($sformatf("FIGURE ccf_stages %0d", stages));
     if (sched_latency_seen >= 0)
@@ -1598,6 +1764,8 @@ module naartjie_ifu_tb;
     longint unsigned line;
     logic [31:0] mask;
     pc_t base;
+    int latencies [3] = '{3, 5, 9};
+    longint unsigned next;
     wa = 8;
     wb = 9;
     wc = 10;
@@ -1613,10 +1781,12 @@ module naartjie_ifu_tb;
     refill_figure = mean;
     say($sformatf("INFO refill at L2 latency 1: %0.3f cycles per line over 24 lines", mean));
 
-    l2_lat_min = 4;
-    l2_lat_max = 4;
-    refill_rate(48'h0000_0030_0000, mean);
-    say($sformatf("INFO refill at L2 latency 4: %0.3f cycles per line over 24 lines", mean));
+    foreach (latencies[k]) begin
+      l2_lat_min = latencies[k];
+      l2_lat_max = latencies[k];
+      refill_rate(48'h0000_0030_0000 + pc_t'(k) * 48'h2_0000, mean);
+      say($sformatf("INFO refill at L2 latency %0d: %0.3f cycles per line over 24 lines", latencies[k], mean));
+    end
 
     say($sformatf("CASE SR-4: one warp through 20 missing lines, then its emptied buffer must fill to 16"));
     l2_lat_min = 2;
@@ -1681,6 +1851,10 @@ module naartjie_ifu_tb;
       if (warp_ops[k] - start[k] < 16)
         fail($sformatf("DR-13: warp %0d delivered only %0d ops in 800 cycles", k, warp_ops[k] - start[k]));
 
+    // Prefetch is turned off once the next line has been asked for, so that the warp's later misses
+    // leave no prefetch that the next round could find claimed and unwritten. Round 0 follows the
+    // prefetches of the case before and may go unchecked. Round 9 starts in the last line, whose next
+    // line is line 0, and rounds 10 and 11 find their next line cached.
     say($sformatf("CASE prefetch: a demand line on an idle link brings the next line, which the warp then claims"));
     set_enable('0);
     wait_quiet();
@@ -1690,24 +1864,40 @@ module naartjie_ifu_tb;
     l2_lat_max = 6;
     set_prefetch(1'b1);
     count = prefetch_checks;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 12; k++) begin
       w = (k * 5 + 2) % num_warps;
       base = 48'h0000_0140_0000 + pc_t'(k) * 48'h1080 + ((k % 3 == 1) ? 48'd8 : 48'd0);
+      if (k == 9)
+        base = 48'hFFFF_FFFF_FF88;
       line = longint'(base[47:7]);
+      next = line_after(line);
+      if (k >= 10) begin
+        set_prefetch(1'b0);
+        warm({next[40:0], 7'b0}, 1);
+        set_prefetch(1'b1);
+      end
       wait_quiet(IDLE_GAP + 10);
       redirect(w, base);
       wait_redirects();
       read_mask = 32'h1 << w;
       set_enable(32'h1 << w);
+      start_cycle = now;
+      while (!(line_count.exists(next) && line_count[next] == ((k >= 10) ? 2 : 1))) begin
+        step();
+        if (now > start_cycle + 200)
+          fail($sformatf("line %h was not prefetched after the demand for line %h", next, line));
+      end
+      void'(cfg_push(2'd1, 8'h00, 32'h0));
       wait_ops(w, 24, 600);
       set_enable('0);
       wait_quiet();
       drain(32'h1 << w, 300);
-      if (!line_count.exists(line + 1) || line_count[line + 1] != 1 || !last_was_prefetch[line + 1])
-        fail($sformatf("line %h was requested other than once as a prefetch", line + 1));
+      set_prefetch(1'b1);
+      if (!line_count.exists(next) || line_count[next] != ((k >= 10) ? 2 : 1) || !last_was_prefetch[next])
+        fail($sformatf("line %h was requested other than once as a prefetch", next));
     end
-    if (prefetch_checks - count < 8)
-      fail($sformatf("bench: %0d of 8 demand lines were checked for their prefetch", prefetch_checks - count));
+    if (prefetch_checks - count < 11)
+      fail($sformatf("bench: %0d of 12 demand lines were checked for their prefetch", prefetch_checks - count));
     read_mask = '0;
     l2_lat_min = 3;
     l2_lat_max = 3;
@@ -2250,23 +2440,6 @@ module naartjie_ifu_tb;
     idle_pct = 0;
   endtask
 
-  task automatic test_ccf();
-    ccf_mode = 0;
-    init_run();
-    say($sformatf("CASE ccf: random data every cycle, light traffic"));
-    sched_policy = 1;
-    read_mask = '1;
-    for (int k = 0; k < 4; k++)
-      redirect(k, 48'h0000_00C0_0000 + pc_t'(k) * 48'd512);
-    wait_redirects();
-    set_enable(32'h0000_000F);
-    step(200);
-    say($sformatf("CASE ccf: through a reset"));
-    reset_mid(4);
-    wait_grant();
-    step(100);
-  endtask
-
   task automatic test_config();
     logic [31:0] value;
     longint sent;
@@ -2465,7 +2638,9 @@ module naartjie_ifu_tb;
     hot = 48'h0000_0118_0000;
     x = 5;
     line = longint'(f0[47:7]);
+    ccf_mode = 0;
     init_run();
+    say($sformatf("CASE ccf: random data in every cycle, through every reset of this run"));
     warm(hot, 16);
 
     say($sformatf("CASE reset: selection to line request latency before reset"));
@@ -2746,6 +2921,129 @@ module naartjie_ifu_tb;
     traffic(base, lines, cycles, 1 + int'(rnd(8)), int'(rnd(60)), 40);
   endtask
 
+  // Every warp that misses gets its line within the bound
+
+  task automatic print_waits(string label, int enabled);
+    say($sformatf("INFO %s: B = %0d cycles for W = %0d, lambda = %0d, NUM_WARPS = %0d", label, miss_bound, enabled,
+                  miss_latency, num_warps));
+    if (miss_worst[0] >= 0)
+      say($sformatf("INFO %s: worst wait after a redirect or enable %0d cycles (warp %0d, line %h)", label,
+                    miss_worst[0], miss_worst_warp[0], miss_worst_line[0]));
+    if (miss_worst[1] >= 0)
+      say($sformatf("INFO %s: worst wait at a line crossing %0d cycles (warp %0d, line %h)", label, miss_worst[1],
+                    miss_worst_warp[1], miss_worst_line[1]));
+    say($sformatf("INFO %s: %0d waits ended within B", label, miss_judged));
+  endtask
+
+  task automatic watch_waits(logic [31:0] mask, int latency);
+    miss_mask = mask;
+    miss_latency = latency;
+    miss_bound = bound_for($countones(mask & warp_mask), latency);
+    miss_judged = 0;
+    miss_worst = '{default: -1};
+    for (int w = 0; w < 32; w++)
+      miss_on[w] = 1'b0;
+    miss_watch = 1'b1;
+  endtask
+
+  task automatic quiet_l2(int latency);
+    l2_lat_min = latency;
+    l2_lat_max = latency;
+    l2_ready_pct = 100;
+    l2_gap_pct = 0;
+    l2_cfg_mix_pct = 0;
+  endtask
+
+  // Warps 0 to 11 start together on cold code behind a slow L2
+  task automatic cold_start(bit prefetch, pc_t base);
+    logic [31:0] mask;
+    longint sent;
+    int low;
+    int high;
+    string label;
+    label = prefetch ? "cold start, prefetch on" : "cold start, prefetch off";
+    set_enable('0);
+    wait_quiet();
+    reset_mid(4);
+    wait_grant();
+    say($sformatf("CASE %s: warps 0 to 11 redirected one a cycle and enabled by one write, L2 latency 17", label));
+    quiet_l2(17);
+    set_prefetch(prefetch);
+    mask = 32'h0000_0FFF;
+    sched_policy = 1;
+    read_mask = mask;
+    watch_waits(mask, 17);
+    // line starts far apart, in sets spread over the cache
+    for (int k = 0; k < 12; k++)
+      redirect(k, base + pc_t'(k * 37 + 5) * 48'h10_0000 + pc_t'(k * 8 / 3) * 48'd128);
+    wait_redirects();
+    mark_ops();
+    cfg_write(8'h01, mask, sent);
+    wait_cycle(sent + 5000);
+    miss_watch = 1'b0;
+    print_waits(label, 12);
+    low = warp_ops[0] - marks[0];
+    high = low;
+    for (int k = 1; k < 12; k++) begin
+      low = (warp_ops[k] - marks[k] < low) ? warp_ops[k] - marks[k] : low;
+      high = (warp_ops[k] - marks[k] > high) ? warp_ops[k] - marks[k] : high;
+    end
+    say($sformatf("INFO %s: %0d to %0d ops per warp in 5000 cycles", label, low, high));
+  endtask
+
+  // Every warp is sent to a new cold line once two of its ops have reached the scheduler. The lines are
+  // 33 lines apart, so that consecutive targets fall in consecutive sets and a warp that runs on into
+  // the next line does not reach another warp's target.
+  task automatic cold_branch(pc_t base);
+    longint sent;
+    int latency;
+    int targets;
+    int redirects;
+    int low;
+    set_enable('0);
+    wait_quiet();
+    latency = (num_warps == 32) ? 3 : 4;
+    say($sformatf("CASE cold branch: every warp redirected to a cold line after two ops, L2 latency %0d, prefetch off",
+                  latency));
+    quiet_l2(latency);
+    set_prefetch(1'b0);
+    sched_policy = 1;
+    read_mask = warp_mask;
+    watch_waits(warp_mask, latency);
+    targets = 0;
+    for (int w = 0; w < num_warps; w++) begin
+      redirect(w, base + pc_t'(33 * targets) * 48'd128 + pc_t'(rnd(16)) * 48'd8);
+      targets++;
+    end
+    wait_redirects();
+    mark_ops();
+    cfg_write(8'h01, warp_mask, sent);
+    redirects = 0;
+    while (now < sent + 12000) begin
+      for (int w = 0; w < num_warps; w++)
+        if (!redirect_queued[w] && warp_ops[w] - ops_at_redirect[w] >= 2) begin
+          redirect(w, base + pc_t'(33 * targets) * 48'd128 + pc_t'(rnd(16)) * 48'd8);
+          redirect_queued[w] = 1'b1;
+          targets++;
+          redirects++;
+        end
+      step();
+    end
+    miss_watch = 1'b0;
+    print_waits("cold branch", num_warps);
+    low = warp_ops[0] - marks[0];
+    for (int w = 1; w < num_warps; w++)
+      low = (warp_ops[w] - marks[w] < low) ? warp_ops[w] - marks[w] : low;
+    say($sformatf("INFO cold branch: %0d redirects in 12000 cycles, at least %0d ops from every warp", redirects, low));
+  endtask
+
+  task automatic test_line_wait();
+    init_run();
+    cold_start(1'b1, 48'h0000_3000_0000);
+    cold_start(1'b0, 48'h0000_5000_0000);
+    cold_branch(48'h0000_7000_0000);
+  endtask
+
   // Run selection
 
   initial begin
@@ -2765,10 +3063,10 @@ module naartjie_ifu_tb;
       for (int i = 0; i < 4; i++)
         redir_ring[w][i] = -100;
     for (int s = 0; s < 4; s++) begin
-      cur_req[s] = '{1'b0, 0, 1'b0, 1'b0, -100};
-      prev_req[s] = '{1'b0, 0, 1'b0, 1'b0, -100};
+      cur_req[s] = '{1'b0, 0, 1'b0, 1'b0, -100, -100};
+      prev_req[s] = '{1'b0, 0, 1'b0, 1'b0, -100, -100};
       for (int i = 0; i < 8; i++)
-        req_log[s][i] = '{1'b0, 0, 1'b0, 1'b0, -100};
+        req_log[s][i] = '{1'b0, 0, 1'b0, 1'b0, -100, -100};
     end
     say($sformatf("INFO test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
 
@@ -2800,10 +3098,6 @@ module naartjie_ifu_tb;
         max_cycles = 120000;
         test_sched();
       end
-      "ccf": begin
-        max_cycles = 4000;
-        test_ccf();
-      end
       "config": begin
         max_cycles = 20000;
         test_config();
@@ -2815,6 +3109,10 @@ module naartjie_ifu_tb;
       "random": begin
         max_cycles = 12000;
         test_random();
+      end
+      "line_wait": begin
+        max_cycles = 30000;
+        test_line_wait();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
