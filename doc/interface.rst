@@ -403,12 +403,13 @@ Every warp that misses gets its line, however many warps miss at once, within th
 misses find every line place taken get turns in warp order, and a turn keeps one line place for its warp. Take
 an L2 that keeps ``l2req_ready`` high and sends the four beats of each line back to back, the first at most λ
 cycles after the request word moves, and let W be the number of enabled warps and N be ``NUM_WARPS``. Then a
-warp that is redirected or enabled to a line that misses has its first op of that line in its buffer
-(``buf_empty`` falls, or its scheduler takes the op) within
+warp that misses a line has its first op of that line in its buffer (``buf_empty`` falls, or its scheduler
+takes the op) within
 
     B = (W + 1) × (3λ + 5N + 90) + 3λ + 12N + 69
 
-cycles of the redirect or of the configuration beat that enables it. The bound holds for a warp that stays
+cycles of the redirect or of the configuration beat that sent it to the line, or of the cycle in which its
+last op of the line before was at its scheduler port. The bound holds for a warp that stays
 enabled, is not redirected and holds fewer than four ops while it waits, since the arbiter may pass over a warp
 of a higher grade. It also assumes that the line is not replaced before the warp fetches it: if four other
 lines of its set are written between its line's write and the warp's next fetch, the warp misses again and the
@@ -656,9 +657,10 @@ Performance
    * - ops written into the buffers on hits
      - 2 per cycle, sustained
    * - line refill
-     - 8 cycles a line, with back-to-back misses and the L2 at its shortest latency (first beat in the cycle
-       after the request word moves). Each further cycle of L2 latency adds about half a cycle a line, since
-       two lines are in flight
+     - with back-to-back misses, prefetch off and the L2 sending each line's beats back to back, the first λ
+       cycles after the request word moves: 7.04 cycles a line at λ = 1, 7.54 at 2, 8.46 at 3, 9.04 at 5 and
+       11.04 at 9. The requirement's 8 cycles is met only for λ of 2 or less, because only two lines are in
+       flight, one in the fill buffer and one in the prefetch buffer
    * - redirect to ``buf_empty`` falling, on a hit
      - 6 cycles, at most 7
    * - scheduler request to op at the port

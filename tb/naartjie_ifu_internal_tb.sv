@@ -7,15 +7,17 @@ module naartjie_ifu_internal_tb;
 
   // The buffer macros keep their instances in a flattened netlist, so their
   // probes bind to the macro model and work on RTL and netlist alike. The
-  // epoch and arbiter probes bind to RTL modules and are elaborated only
-  // where the hierarchy exists.
+  // epoch, arbiter and turn probes bind to RTL modules and are elaborated
+  // only where the hierarchy exists.
   bind fakeregfile_64x64 naartjie_ifu_buffer_probe u_buffer_probe (.*);
   bind ifu_redirect naartjie_ifu_epoch_probe #(.NUM_WARPS(NUM_WARPS)) u_epoch_probe (.*);
   bind ifu_arb naartjie_ifu_arb_probe #(.NUM_WARPS(NUM_WARPS)) u_arb_probe (.*);
+  bind ifu_fill naartjie_ifu_turn_probe #(.NUM_WARPS(NUM_WARPS)) u_turn_probe (.*);
 
   int buffer_probes = 0;
   int epoch_probes = 0;
   int arb_probes = 0;
+  int turn_probes = 0;
 
   initial begin
     #1;
@@ -23,10 +25,12 @@ module naartjie_ifu_internal_tb;
       $error("buffer macro checks found %0d macros instead of 8", buffer_probes);
     if (epoch_probes != arb_probes)
       $error("internal checks bound to %0d redirect units but %0d arbiters", epoch_probes, arb_probes);
+    if (turn_probes != arb_probes)
+      $error("internal checks bound to %0d fill units but %0d arbiters", turn_probes, arb_probes);
     if (epoch_probes == 0)
       $display("INFO internal checks: buffer macro accesses only, as the design has no RTL hierarchy");
     else
-      $display("INFO internal checks: buffer macro accesses, epochs after reset, arbiter facts");
+      $display("INFO internal checks: buffer macro accesses, epochs after reset, arbiter facts, turns and waits");
   end
 
   // Buffer macro pins at the last edge, by scheduler and bank (0 even, 1 odd)
@@ -272,6 +276,72 @@ module naartjie_ifu_arb_probe #(
           $error("warp %0d one-free flag is %0b with %0d free slots and %0s live fetch in S1",
                  w, odd_ok_q[w], free_q[w], live ? "a" : "no");
       end
+    end
+  end
+
+endmodule
+
+// Turn ends and waits for any tracker in the fill unit
+module naartjie_ifu_turn_probe #(
+  parameter int NUM_WARPS = 32
+) (
+  input logic                 clk,
+  input logic                 rst_n_q,
+  input logic                 stall,
+  input logic                 miss_valid,
+  input logic [4:0]           miss_warp,
+  input logic                 wr_valid,
+  input logic [4:0]           wr_warp,
+  input logic [NUM_WARPS-1:0] st_vec,
+  input logic [NUM_WARPS-1:0] fetch_enable,
+  input logic                 wait_any,
+  input logic                 free_event,
+  input logic [NUM_WARPS-1:0] waiting,
+  input logic                 turn_q,
+  input logic [4:0]           turn_warp_q
+);
+
+  bit         settled = 1'b0;
+  bit         was_open = 1'b0;
+  logic [4:0] owner;
+  bit         owner_seen = 1'b0;
+  int         selecting = 0;
+  logic [NUM_WARPS-1:0] any_wait = '0;
+  logic [NUM_WARPS-1:0] any_freed = '0;
+
+  initial
+    naartjie_ifu_internal_tb.turn_probes++;
+
+  // What the last edge took
+  always @(posedge clk) begin
+    owner_seen <= turn_q && ((miss_valid && miss_warp == turn_warp_q) || (wr_valid && wr_warp == turn_warp_q)
+                             || st_vec[turn_warp_q] || !fetch_enable[turn_warp_q]);
+    owner <= turn_warp_q;
+    was_open <= turn_q;
+    if (!turn_q)
+      selecting <= 0;
+    else if (!stall)
+      selecting <= selecting + 1;
+    for (int w = 0; w < NUM_WARPS; w++) begin
+      any_freed[w] <= any_wait[w] && waiting[w] && free_event && !(miss_valid && miss_warp == 5'(w));
+      if (!rst_n_q || st_vec[w])
+        any_wait[w] <= 1'b0;
+      else if (miss_valid && miss_warp == 5'(w))
+        any_wait[w] <= wait_any;
+    end
+    if (!rst_n_q)
+      settled <= 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (settled && rst_n_q) begin
+      if (owner_seen && turn_q && turn_warp_q == owner)
+        $error("turn of warp %0d still open after its miss, write, redirect or disable", owner);
+      if (turn_q && selecting > NUM_WARPS + 8)
+        $error("turn of warp %0d open for %0d selecting cycles, beyond %0d", turn_warp_q, selecting, NUM_WARPS + 8);
+      for (int w = 0; w < NUM_WARPS; w++)
+        if (any_freed[w] && waiting[w])
+          $error("warp %0d still waits after a tracker was freed", w);
     end
   end
 

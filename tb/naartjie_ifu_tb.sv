@@ -1764,7 +1764,7 @@ module naartjie_ifu_tb;
     longint unsigned line;
     logic [31:0] mask;
     pc_t base;
-    int latencies [3] = '{3, 5, 9};
+    int latencies [4] = '{2, 3, 5, 9};
     longint unsigned next;
     wa = 8;
     wb = 9;
