@@ -56,6 +56,13 @@ data slew 313.2 ps at SS (308.9), port registers within 26.2 ps (31.6), the same
 fill bus 81.1% on M5 to M7 (79.8%) and the op bus 77.1% (75.6%). The open items stand in ``signoff/pending`` with
 their causes.
 
+Two limits of release 1.3 were found after it. Its line refill meets 8 cycles a line only for an L2 that sends a
+line's first beat within 2 cycles of the request word (7.04 cycles at 1, 7.54 at 2, 8.46 at 3, 9.04 at 5, 11.04
+at 9, on the bench of a later commit, ecf8f3b, whose refill measurement is release 1.3's). And a warp whose miss
+finds all four line trackers busy can wait for ever under a steady workload of other misses. The RTL on main mends
+the second with a fifth tracker and turns, but its layout (run 20) misses slew and utilization and is not
+released, so no release carries the mend yet.
+
 Release 1.2
 -----------
 

@@ -57,6 +57,46 @@ macros are instances in either. The binds to ``ifu_redirect`` and ``ifu_arb`` el
 netlist, and the testbench then says so in its second line (``INFO internal checks: buffer macro accesses only,
 as the design has no RTL hierarchy``). On the RTL, in sign-off's coverage check, all three groups run.
 
+After the fifth line tracker
+----------------------------
+
+The fifth tracker and its turns changed the RTL, so sign-off drew its mutants afresh (commit ecf8f3b,
+``signoff run ... --only lock,design,bench,coverage,mutants``, 4 threads). With the internal testbench 28 of 30
+are caught over all modules and 16 of 20 in control logic; the port testbench alone catches 27 of 30, which is
+what binds at a release. Both pass sign-off's bars. Mutant 26 of the table below is now caught in the internal
+testbench's ``config`` run, since the ``ccf`` run was folded into ``reset``. Old mutant 102 is now 103. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 18 44
+
+   * - mutant
+     - change
+     - verdict
+     - reason
+   * - 3
+     - ``stall`` stuck at 1 in the increment of ``turn_count_q`` (``ifu_fill``), so a turn never ends by its limit
+     - survives
+     - No bench run holds a turn open for ``NUM_WARPS`` + 8 selecting cycles. A phase in which a warp holding 14
+       ops is passed over in its turn while grade-0 warps branch among cached lines gave the same outputs on the
+       RTL and the mutant (worst wait 675 cycles against B = 8,750), and was dropped.
+   * - 101
+     - ``owner_done || owner_gone`` stuck at 0 in ``turn_end`` (``ifu_fill``), so a turn ends only by its limit
+     - survives in sign-off, caught by the turn check on the RTL
+     - Turns last longer and waits grow, but within B, the only bound that the specification gives. The internal
+       testbench's turn check fails on it (``turn of warp 6 still open after its miss``), on the RTL only.
+   * - 109
+     - the condition ``miss_valid && miss_warp == w`` inverted in the update of the per-warp wait registers
+       (``ifu_fill``)
+     - survives in sign-off, caught by the turn check on the RTL
+     - A warp that waits for any tracker waits instead for one tracker's write or for its turn, which only delays
+       it within B. The internal check that a warp waiting for any tracker stops waiting after a free event fails
+       on it (``warp 8 still waits after a tracker was freed``).
+   * - 22, 99, 103
+     - as 22, 99 and 102 below
+     - as below
+     - as below
+
 Mutants
 -------
 

@@ -197,6 +197,17 @@ Overflow and DRC are blank until routing.
      - 0
      - 0
      - 53.9% final
+   * - 20
+     - 667e516
+     - ``make signoff`` from a clean checkout, fifth line tracker and turns: GDS, own checks, full sign-off (FAIL:
+       slew 323.4 ps on one pin, utilization 54.8%, and the clone's old bench); fill 82.6%, op 72.2%
+     - +5.6 (sign-off)
+     - 0.00
+     - met, +5.6
+     - +9.8 (FF), +23.1 (SS)
+     - 0
+     - 0
+     - 54.8% final
 
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
@@ -223,4 +234,5 @@ Records
    run15_signoff_from_clean_checkout
    run17_signoff_from_clean_checkout
    run19_signoff_from_clean_checkout
+   run20_tracker_turns
    mutants_survivors

@@ -6,53 +6,56 @@ Naartjie-IFU is the instruction fetch, decode and buffer unit of one GPU shader 
 one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at the slow corner (SS, 0.63 V,
 100 C). The GPU places 96 copies, one per shader core.
 
-![Routed design, cells coloured by unit](runs/img/run19_routed.png)
+![Routed design, cells coloured by unit](runs/img/run20_routed.png)
 
-*Run 19, the routed design after the timing ECO, fill not drawn (commit 632aa81): macros grey, cells by unit (PC
+*Run 20, the routed design after the timing ECO, fill not drawn (commit 667e516): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: every sign-off check passes; one own target open (the op bus's layers), so not fully signed off.** Run 19
-is `make signoff` from a clean checkout of commit 632aa81 on the frozen outline, started with an empty build folder
-and not touched while it ran (`runs/run19_signoff_from_clean_checkout.rst`). Its flow differs from run 17's in one
-step: at the end of global routing, the fill and op nets' wire boxes that the router left on M2 to M4 move to M5
-to M7 in the stored guides, where the upper layers have room. Its own sign-off ended SIGNOFF FAIL with only
-`rebuilt` failing, because run 17's views were committed; with run 19's views, figures and notes committed
-(516eeb9), `signoff run --release` on run 19's build ends SIGNOFF PASS (release 1.3, `doc/release.rst`). Setup is
-+15.6 ps at SS, hold +6.1 ps at FF, and DRC, LVS, IR drop, slew, clocks and the rest pass. Of the project's own
-checks, all pass except the bus plan's op bus: the fill bus now runs 81.1% of its length on M5 to M7 (run 17:
-79.8%) and the op bus 77.1% (75.6%) against 80%, so `make signoff` exits non-zero. The op bus is a listed miss
-after four attempts. The requirements count the design as signed off only when those scripts pass too, so it is
-not fully signed off. The best routed database is run 19's, from the flow of commit 632aa81. `make signoff` from
-a clean checkout of 516eeb9 (with run 19's views) was not run; runs 17 and 18 showed the flow rebuilding its
-databases byte for byte from a clean checkout.
+**Status: not signed off.** The RTL on main has a fifth line tracker and turns (specification, Turns), which mend
+warps that could wait for ever while every line tracker was busy. Its first layout is run 20, `make signoff` from a
+clean checkout of commit 667e516 (`runs/run20_tracker_turns.rst`). Routing, DRC, LVS, setup (+5.6 ps at SS) and
+hold (+9.8 ps at FF) pass, but two targets are missed on that database: one pin's slew at SS (323.4 ps against
+320 ps, in the fill unit's new logic) and the utilization (54.8% against 52% +- 2, from 1,459 more synthesized
+cells on the frozen outline). The op bus stays a listed miss (72.2% on M5 to M7). No ECO was written for these, so
+the mend is laid out but not closed. The last hand-off that passed `signoff run --release` is release 1.3, run
+19's database of commit 632aa81 (`doc/release.rst`), which is of the RTL before the mend. The views under `views/`
+are still run 19's, so `rebuilt` fails on a build of main. `signoff run` on run 20's build from commit ecf8f3b's
+checkout, whose bench holds the corrected prefetch rule, is in `runs/run20_signoff.txt`.
+
+The line refill target of 8 cycles is met only for an L2 that sends a line's first beat within 2 cycles of the
+request word: the bench measures 7.04 cycles a line at an L2 latency of 1, 7.54 at 2, 8.46 at 3, 9.04 at 5 and
+11.04 at 9, because only two lines are in flight.
 
 ## Targets and results
 
-Figures come from run 19's sign-off (`runs/signoff.csv`) and own checks, unless the row names another source.
+Figures come from run 20's sign-off and own checks, and bench figures from the bench of commit ecf8f3b on the RTL,
+unless the row names another source. Rows marked *estimate* rest on the SRAM macros' typical-only models (derated
+10% at SS and FF) or on assumed macro powers.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, mode func | 1,250 ps at SS | worst setup +15.6 ps at SS (the cache's S3 warp into a PC table row's clock gate); +150.1 ps at TT, +211.5 ps at FF | sign-off slack, run 19 |
-| hold, both modes | 0 ps at SS, TT and FF | +22.7 ps at SS, +16.6 ps at TT, +6.1 ps at FF | sign-off slack, run 19 |
-| arbiter loop | 1,000 ps at SS | met with +16.8 ps after routing (arrival 1,326.9 ps against 1,343.7 ps, clock latencies included) | `make arbiter-loop`, run 19 |
-| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | sign-off bench, run 19 |
-| line refill | at most 8 cycles | 7.04 cycles a line | sign-off bench, run 19 |
-| redirect to first op | at most 7 cycles | 6 | sign-off bench, run 19 |
-| scheduler request to op | at most 4 cycles | 3 | sign-off bench, run 19 |
-| feedthrough stages | exactly 2 | 2 | sign-off bench, run 19 |
-| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.9% on the final database | sign-off goals, `make check-floorplan-final`, run 19 |
-| cells | 39,000 planned | 38,312 synthesized at `NUM_WARPS` 32; 34,721 in the final netlist by sign-off's count (45,143 placed with buffers) | sign-off size, run 19 |
-| SLVT share | at most 25% | 5.94% (the arbiter loop's cells and repair's picks) | `make vt-share-final`, run 19 |
-| scan | every flop on 8 chains within 5% | 7,079 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 19 |
-| static IR drop | at most 3% a rail | 2.17% on VDD, 1.97% on VSS, both at the north-west buffer macro, fed at the stated bump pitch, least favourable alignment | sign-off ir, run 19 |
-| slew at SS | 320 ps | 313.2 ps worst, no pin over | sign-off electrical, run 19 |
-| clock | slew 60 ps at TT, port registers within 62.5 ps | 58.7 ps; port registers within 26.2 ps of the mean at SS; register spread 24.1 ps at SS after the tree, the fetch PC 40.0 ps late on purpose | sign-off clocks, run 19 |
-| fill and op buses on M5 to M7 | at least 80% of length | fill 81.1%; **op 77.1% (missed)** | `make bus-plan`, run 19 |
-| power at TT | not bounded | 91.3 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power, run 19 |
-| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 19 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, run 19 |
-| mutants | the sign-off's bars | 29 of 30 and 18 of 20 caught with the internal testbench (28 of 30 without it); 22, 99 and 102 survive | sign-off mutants, run 19; `runs/mutants_survivors.rst` |
-| hand-off views | accepted by the integrator's check | accepted once the notes carried run 19's insertion delays (commit 516eeb9); all 48 bad cases rejected | `make accept-views`, `make accept-views-bad`, run 19 |
+| clock, mode func (*estimate*) | 1,250 ps at SS | worst setup +5.6 ps at SS; +141.5 ps at TT, +205.5 ps at FF | sign-off slack, run 20 |
+| hold, both modes (*estimate*) | 0 ps at SS, TT and FF | +23.1 ps at SS, +15.4 ps at TT, +9.8 ps at FF | sign-off slack, run 20 |
+| arbiter loop | 1,000 ps at SS | met with +5.6 ps after routing (arrival 1,351.4 ps against 1,357.0 ps, clock latencies included) | `make arbiter-loop`, run 20 |
+| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | bench, ecf8f3b |
+| line refill | at most 8 cycles | 7.04 cycles a line at an L2 latency of 1 and 7.54 at 2; **missed above 2**: 8.46 at 3, 9.04 at 5, 11.04 at 9 | bench `refill`, ecf8f3b |
+| every warp that misses gets its line | within B of the interface (9,009 cycles at 32 warps, L2 latency 3) | worst 1,145 cycles in the cold-branch workload, 284 in the cold start | bench `line_wait`, ecf8f3b |
+| redirect to first op | at most 7 cycles | 6 | bench, ecf8f3b |
+| scheduler request to op | at most 4 cycles | 3 | bench, ecf8f3b |
+| feedthrough stages | exactly 2 | 2 | bench, ecf8f3b |
+| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); **54.8% on the final database (missed, 52% +- 2)** | sign-off goals, `make check-floorplan-final`, run 20 |
+| cells | 39,000 planned | 39,771 synthesized at `NUM_WARPS` 32 (sign-off's size check passes); 46,738 placed with buffers | sign-off size, run 20 |
+| SLVT share | at most 25% | 6.00% of 46,738 cells | `make vt-share-final`, run 20 |
+| scan | every flop on 8 chains within 5% | 7,273 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 20 |
+| static IR drop (*estimate*) | at most 3% a rail | not measured on run 20 (its bench run failed); run 19: 2.17% on VDD, 1.97% on VSS | sign-off ir, run 19 |
+| slew at SS | 320 ps | **323.4 ps on one pin, `u_fill/_14032_/A` (missed)** | sign-off electrical, run 20 |
+| clock | slew 60 ps at TT, port registers within 62.5 ps | 55.7 ps; port registers within 43.2 ps | sign-off clocks, run 20 |
+| fill and op buses on M5 to M7 | at least 80% of length | fill 82.6%; **op 72.2% (missed)** | `make bus-plan`, run 20 |
+| power at TT (*estimate*) | not bounded | not measured on run 20 (its bench run failed); run 19: 91.3 mW on the bench's workload | sign-off power, run 19 |
+| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 20 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, ecf8f3b |
+| mutants | the sign-off's bars | 28 of 30 and 16 of 20 with the internal testbench (27 of 30 without it); 3, 22, 99, 101, 103 and 109 survive | sign-off mutants, ecf8f3b; `runs/mutants_survivors.rst` |
+| hand-off views | accepted by the integrator's check | release 1.3's views (run 19) accepted; run 20's not taken | `make accept-views`, run 19 |
 
 `NUM_WARPS` is at its largest setting, 32, which is the nearest to the planned size, with nothing padded or cut.
 
@@ -63,18 +66,21 @@ after the clock tree of run 06 failed the data macros' write pins by 169 ps). Si
 reason from a report, a review or a failing test. There has been one: at 92e549e the PC table forms its own copy
 of the arbiter's select (LR-2 in `doc/design_review.rst`), because run 12 missed the arbiter loop's bound by 20.0
 ps. It had one review before it was run, and `make arb-equiv` proves the arbiter and PC table equal to the frozen
-RTL at every port and register. The outline was fixed at the freeze from run 09's placed cells (6,200.9 um2 plus
+RTL at every port and register. The second is the fifth line tracker and its turns (commits d6c30ba and
+667e516), because a bench workload showed warps that never got their line while every tracker was busy. It had
+one review while its first layout run was placed (TR-1 to TR-5 in `doc/design_review.rst`), the protocol model
+of the fetch pipeline was brought to it, and the bench's `line_wait` run fails on the RTL before it. The outline
+was fixed at the freeze from run 09's placed cells (6,200.9 um2 plus
 7,762.9 um2 of macros, over 0.52): a die of 235.44 x 117.72 um with a core of 233.28 x 115.56 um.
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes (`doc/`), the review tables, the protocol models, the
-reference model and its tests, the RTL, the testbench (twelve runs, every figure within its bound), coverage (100%
-and 100%), mutants, the four-state reset check, the scan shift simulation of the final netlist, the SLVT share,
-the outline and final utilization, setup and hold in both modes at every corner, the arbiter loop, static IR
-drop, slew and capacitance, clock slew and port skew, equivalence, DRC, LVS, routing, the hand-off views and their
-acceptance, the fill bus's layers (run 19), and `make signoff` from a clean checkout passing sign-off in one go on
-the flow of commit 2af58b1 with run 17's views (run 18; not yet run on the current flow with run 19's views).
+Closed on main's RTL: the specification, interface and integration notes (`doc/`), the review tables, the protocol
+models, the reference model and its tests, the RTL, the testbench (twelve runs, every figure within its bound,
+the line refill only at an L2 latency of 2 or less), coverage (100% and 100%), mutants, the four-state reset
+check, and on run 20's database the scan shift simulation, the SLVT share, setup and hold in both modes at every
+corner, the arbiter loop, clock slew and port skew, equivalence, DRC, LVS, routing and the fill bus's layers.
+Release 1.3 (run 19, the RTL before the turns) passed `signoff run --release` with its views accepted.
 Since run 12:
 
 - the PC table forms its own copy of the arbiter's select, so the arbiter's 17 loads stay off the row selects,
@@ -108,7 +114,19 @@ Since run 12:
 
 Open:
 
-- The bus plan's op bus: 77.1% of its length on M5 to M7 against 80% (run 19), one row in `signoff/pending`, so
+- Run 20, the layout of the turns, misses two targets: slew at SS on `u_fill/_14032_/A` (323.4 ps against 320 ps)
+  and utilization (54.8% against 52% +- 2, on the frozen outline). No ECO or floorplan step has been tried, its
+  views were not committed, and its IR drop and power were not measured because its own bench run stopped on the
+  old prefetch check (`runs/run20_tracker_turns.rst`). Until they close, main's RTL has no signed-off layout.
+- The line refill misses 8 cycles a line for an L2 whose first beat comes 3 or more cycles after the request
+  word (8.46 at 3). Meeting it there needs more lines in flight than the one fill buffer and one prefetch buffer
+  that requirement 2 names, so it is listed, not changed.
+- A warp's line can be replaced by four other lines of its set before the warp fetches it again; the warp then
+  misses again and its bound B starts anew (interface, L2 request link; TR-4). Not changed in the design.
+- Mutants 3, 101 and 109 in the turn logic survive sign-off. 101 and 109 are caught by the internal testbench on
+  the RTL; 3 (the turn limit never reached) is caught by no run, since none holds a turn open that long, and no
+  port-level bound tighter than B was found to catch 101 and 109.
+- The bus plan's op bus: 72.2% of its length on M5 to M7 against 80% (run 20; run 19: 77.1%), one row in `signoff/pending`, so
   `make bus-plan` and with it `make signoff` fail. It is a listed miss after four attempts (run 08's probe, runs
   11, 12 and 19): most of its lower-layer length lies on the 100 decoded-op inverter nets that cross the north
   band to all four slices, which the global router leaves partly on M4, and the guide lift moves such a box only
@@ -124,14 +142,14 @@ Open:
   sign-off's mutated netlist is flat, so the checks that name their registers cannot run there; 99's condition
   is never reached (`runs/mutants_survivors.rst`). The extra testbench does not count at a release, where the
   figure is 28 of 30.
-- Thin margins on run 19's database: clock slew 58.7 ps at TT against 60 ps (a fill tracker register), data slew
-  313.2 ps at SS against 320 ps (a buffer slice pin), and hold +6.1 ps at FF (run 17: +8.8 ps, the same scan
-  hop). The flow's port timing uses one reference register for all corners, where sign-off picks one per corner,
+- Thin margins on run 20's database: setup +5.6 ps at SS and the arbiter loop +5.6 ps (run 19: +15.6 and +16.8
+  ps), hold +9.8 ps at FF, clock slew 55.7 ps at TT against 60 ps. The flow's port timing uses one reference register for all corners, where sign-off picks one per corner,
   so the flow's input hold at FF can differ from sign-off's by about 12 ps either way (run 12's `scan_in[7]`).
 - The integrator's check holds the Liberty models' insertion delays to the figures in `doc/integration.rst`, so
   the notes must be brought to each new run of record before its views are accepted.
-- `make signoff` from a clean checkout of 516eeb9, which holds run 19's views, was not run; run 19's own sign-off
-  failed only `rebuilt` because run 17's views were committed then.
+- The scripts in `runs/trials/` are trials outside the build and CI. `first_route.tcl`, `guide_share.py` and
+  `bus_guides_on_db.tcl` run on run 17's databases at the flow of commit 632aa81, and `mirror_cells.tcl` on run
+  17's clock-tree database at commit 2af58b1.
 
 ## Building
 
