@@ -88,14 +88,19 @@ What failed, and why:
   new logic. No repair was tried.
 - ``rebuilt``: the committed views are run 19's.
 - Own checks: ``check-floorplan-final`` fails on utilization, 54.8% against 52% +- 2, because the mend adds
-  1,459 synthesized cells (the fifth tracker's line register, compare and state, and 32 needy flags) on the frozen
+  1,459 synthesized cells (the fifth tracker and the turn logic) on the frozen
   outline. The bus plan fails on the op bus (72.2%), which was a listed miss before. The arbiter loop passes
   with 5.6 ps.
 
 Sign-off on this build with the current bench
 ---------------------------------------------
 
-See ``run20_signoff.txt`` for ``signoff run`` on this run's build from commit ecf8f3b's checkout.
+``signoff run`` on this run's build from a checkout of commit ecf8f3b, whose bench holds the corrected prefetch
+rule, 23:23 to 23:47 at 12 threads (``run20_signoff.txt``): SIGNOFF FAIL, 27 passed. Bench, gatesim (24 of 24),
+coverage (100% and 100%), mutants (93.3% over all modules, 90.0% by the port bench alone; 85.0% in control logic;
+survivors 3, 22, 99, 103 and 109), power (91.6 mW at TT, estimate) and IR drop (2.17%, 15.2 mV, estimate) pass.
+Electrical fails on the same pin, ``rebuilt`` on run 19's views, and ``record`` because ``runs/signoff.csv``
+holds run 19's figures (cells 39,771 against 38,312, wire 546.0 against 530.9 mm).
 
 What was not done
 -----------------

@@ -20,7 +20,8 @@ cells on the frozen outline). The op bus stays a listed miss (72.2% on M5 to M7)
 the mend is laid out but not closed. The last hand-off that passed `signoff run --release` is release 1.3, run
 19's database of commit 632aa81 (`doc/release.rst`), which is of the RTL before the mend. The views under `views/`
 are still run 19's, so `rebuilt` fails on a build of main. `signoff run` on run 20's build from commit ecf8f3b's
-checkout, whose bench holds the corrected prefetch rule, is in `runs/run20_signoff.txt`.
+checkout, whose bench holds the corrected prefetch rule, ends SIGNOFF FAIL with 27 passed: bench, gatesim,
+coverage, mutants, power and IR pass there, and electrical, rebuilt and record fail (`runs/run20_signoff.txt`).
 
 The line refill target of 8 cycles is met only for an L2 that sends a line's first beat within 2 cycles of the
 request word: the bench measures 7.04 cycles a line at an L2 latency of 1, 7.54 at 2, 8.46 at 3, 9.04 at 5 and
@@ -47,11 +48,11 @@ unless the row names another source. Rows marked *estimate* rest on the SRAM mac
 | cells | 39,000 planned | 39,771 synthesized at `NUM_WARPS` 32 (sign-off's size check passes); 46,738 placed with buffers | sign-off size, run 20 |
 | SLVT share | at most 25% | 6.00% of 46,738 cells | `make vt-share-final`, run 20 |
 | scan | every flop on 8 chains within 5% | 7,273 flops, chains within 0.11%, shift simulation of the final netlist passes | `make scan-sim-final`, run 20 |
-| static IR drop (*estimate*) | at most 3% a rail | not measured on run 20 (its bench run failed); run 19: 2.17% on VDD, 1.97% on VSS | sign-off ir, run 19 |
+| static IR drop (*estimate*) | at most 3% a rail | 2.17% (15.2 mV), worst rail | sign-off ir on run 20's build, bench of ecf8f3b |
 | slew at SS | 320 ps | **323.4 ps on one pin, `u_fill/_14032_/A` (missed)** | sign-off electrical, run 20 |
 | clock | slew 60 ps at TT, port registers within 62.5 ps | 55.7 ps; port registers within 43.2 ps | sign-off clocks, run 20 |
 | fill and op buses on M5 to M7 | at least 80% of length | fill 82.6%; **op 72.2% (missed)** | `make bus-plan`, run 20 |
-| power at TT (*estimate*) | not bounded | not measured on run 20 (its bench run failed); run 19: 91.3 mW on the bench's workload | sign-off power, run 19 |
+| power at TT (*estimate*) | not bounded | 91.6 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.1 mW) | sign-off power on run 20's build, bench of ecf8f3b |
 | DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 20 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, ecf8f3b |
 | mutants | the sign-off's bars | 28 of 30 and 16 of 20 with the internal testbench (27 of 30 without it); 3, 22, 99, 101, 103 and 109 survive | sign-off mutants, ecf8f3b; `runs/mutants_survivors.rst` |
@@ -116,8 +117,7 @@ Open:
 
 - Run 20, the layout of the turns, misses two targets: slew at SS on `u_fill/_14032_/A` (323.4 ps against 320 ps)
   and utilization (54.8% against 52% +- 2, on the frozen outline). No ECO or floorplan step has been tried, its
-  views were not committed, and its IR drop and power were not measured because its own bench run stopped on the
-  old prefetch check (`runs/run20_tracker_turns.rst`). Until they close, main's RTL has no signed-off layout.
+  views were not committed (`runs/run20_tracker_turns.rst`). Until they close, main's RTL has no signed-off layout.
 - The line refill misses 8 cycles a line for an L2 whose first beat comes 3 or more cycles after the request
   word (8.46 at 3). Meeting it there needs more lines in flight than the one fill buffer and one prefetch buffer
   that requirement 2 names, so it is listed, not changed.
