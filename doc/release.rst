@@ -12,7 +12,8 @@ and ended at 54.04% utilization. Run 23 took run 22's detail-routed database thr
 drivers on paths with setup slack (commit a113178), and through the final stages, on a copy of run 22's build
 folder, so it is not a build from a clean checkout (``runs/run22_long_turn_layout.rst``). ``signoff run --release``
 on its build from a checkout of commit cf7dc03 ends SIGNOFF PASS with 30 passed (``runs/run23_release.txt``). The
-op bus still misses its layer rule (73.6% on M5 to M7 against 80%), a listed miss of the own bus plan check.
+op bus still misses its layer rule (73.6% on M5 to M7 against 80%), a listed miss of the own bus plan check, so
+release 1.5 is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs 22 and 23: the long turn's layout, and area recovery in the ECO
 ====================================================================
 
-Run 22 is the first layout of the long turn (commit db7b8bc, issue 27). It is ``make build/flow/6_final.gds
+Run 22 is the first layout of the long turn (commit db7b8bc, specification section Turns). It is ``make build/flow/6_final.gds
 build/flow/6_final.v build/flow/6_final.spef THREADS=12`` in a clean clone of db7b8bc, with an empty build folder
 under ``/var/cache``, started at 10:35 and not touched while it ran. A first start of the same run at 09:01 ended
 with the machine it ran on, before its clock tree was finished, and left nothing. The flow is run 21's. The views

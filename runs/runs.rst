@@ -222,7 +222,7 @@ Overflow and DRC are blank until routing.
      - 53.9% final
    * - 22
      - db7b8bc
-     - the long turn (issue 27), flow of run 21: GDS, views and own checks; utilization 54.04% over the bound, so
+     - the long turn (commit db7b8bc), flow of run 21: GDS, views and own checks; utilization 54.04% over the bound, so
        not signed off
      - +9.4 (flow)
      - 0.00

@@ -11,18 +11,21 @@ one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at t
 *Run 23, the routed design after the timing ECO, fill not drawn (commit a113178): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: signed off (SIGNOFF PASS) and released as 1.5.** The RTL on main has the long turn (commit db7b8bc, issue 27): a warp whose
-line was replaced by later writes of its set before it fetched it waits for a turn, and no line of its set is
-written while that turn lasts, so every warp that misses gets its line within the interface's bound B, however
-many warps share a set. Its layout is run 23 (`runs/run22_long_turn_layout.rst`). Run 22, the flow of run 21 on
-this RTL from a clean clone of db7b8bc, ended at 54.04% utilization, over the bound of 54%, and was not signed off.
-Run 23 took run 22's detail-routed database through an ECO that first downsizes drivers on paths with setup slack
-(commit a113178), then through the final stages, and ends at 53.90%. `signoff run` on run 23's build from a
-checkout of commit 08cacbb, which carries its views, ends **SIGNOFF PASS with 29 passed** (`runs/run23_signoff.txt`):
-setup +10.2 ps at SS, hold +2.2 ps at FF, no pin over the slew limit. Run 23 is not a build from a clean checkout,
-since its stages up to detailed routing are run 22's. The own bus plan check still fails on the op bus (73.6% on M5
-to M7 against 80%, a listed miss), so `make signoff` would exit non-zero. `signoff run --release` on the same build
-from commit cf7dc03 passes with 30 (`runs/run23_release.txt`), and release 1.5 is run 23 (`doc/release.rst`).
+**Status: not signed off.** The op bus's share on M5 to M7 is a listed miss (73.6% against 80%), and no `make
+signoff` from a clean checkout has passed on the present RTL. Release 1.5 is run 23, on which `signoff run` passes.
+
+The RTL on main has the long turn (commit db7b8bc): a warp whose line was replaced by later writes of its set
+before it fetched it waits for a turn, and no line of its set is written while that turn lasts, so every warp that
+misses gets its line within the interface's bound B, however many warps share a set. Its layout is run 23
+(`runs/run22_long_turn_layout.rst`). Run 22, the flow of run 21 on this RTL from a clean clone of db7b8bc, ended at
+54.04% utilization, over the bound of 54%. Run 23 took run 22's detail-routed database through an ECO that first
+downsizes drivers on paths with setup slack (commit a113178), then through the final stages, and ends at 53.90%.
+Run 23 is therefore not a build from a clean checkout, since its stages up to detailed routing are run 22's.
+`signoff run` on run 23's build from a checkout of commit 08cacbb, which carries its views, ends SIGNOFF PASS with
+29 passed (`runs/run23_signoff.txt`): setup +10.2 ps at SS, hold +2.2 ps at FF, no pin over the slew limit. The own
+bus plan check fails on the op bus, so `make signoff` would exit non-zero on this database. `signoff run --release`
+on the same build from commit cf7dc03 passes with 30 (`runs/run23_release.txt`), and release 1.5 is run 23
+(`doc/release.rst`).
 
 The line refill target of 8 cycles is met only for an L2 that sends a line's first beat within 2 cycles of the
 request word: the bench of db7b8bc measures 7.21 cycles a line at an L2 latency of 1, 7.54 at 2, 8.33 at 3, 9.04 at
@@ -41,7 +44,7 @@ Figures come from run 23's sign-off and own checks, and bench figures from the b
 | arbiter loop | 1,000 ps at SS | met with +10.2 ps after routing (arrival 1,340.9 ps against 1,351.1 ps, clock latencies included) | `make arbiter-loop`, run 23 |
 | ops into the buffers on hits | at least 1.99 per cycle | 2.000 | bench, 08cacbb |
 | line refill | at most 8 cycles | 7.21 cycles a line at an L2 latency of 1 and 7.54 at 2; **missed above 2**: 8.33 at 3, 9.04 at 5, 11.04 at 9 | bench `refill`, db7b8bc |
-| every warp that misses gets its line | within B = 2 (W + 1) (3λ + 10N + 134) + 14N + 24 cycles of the interface (29,066 at 31 warps and an L2 latency of 1) | one-set workloads of issue 27 at an L2 latency of 1: worst 1,853 cycles (cold start, prefetch on), 1,685 (prefetch off), 1,790 (branching); at 32 warps 2,114, 1,944 and 2,064 (B 30,634). The earlier workloads, still judged on the earlier and tighter bound: 577 cycles in the cold-branch workload, 284 in the cold start, 1,161 with a blocked turn owner | bench `line_wait`, b1ad8fa; `make one-set-32` |
+| every warp that misses gets its line | within B = 2 (W + 1) (3λ + 10N + 134) + 14N + 24 cycles of the interface (29,066 at 31 warps and an L2 latency of 1) | one-set phases (`one_set`) at an L2 latency of 1: worst 1,853 cycles (cold start, prefetch on), 1,685 (prefetch off), 1,790 (branching); at 32 warps 2,114, 1,944 and 2,064 (B 30,634). The earlier workloads, still judged on the earlier and tighter bound: 577 cycles in the cold-branch workload, 284 in the cold start, 1,161 with a blocked turn owner | bench `line_wait`, b1ad8fa; `make one-set-32` |
 | redirect to first op | at most 7 cycles | 6 | bench, 08cacbb |
 | scheduler request to op | at most 4 cycles | 3 | bench, 08cacbb |
 | feedthrough stages | exactly 2 | 2 | bench, 08cacbb |
@@ -73,7 +76,7 @@ RTL at every port and register. The second is the fifth line tracker and its tur
 667e516), because a bench workload showed warps that never got their line while every tracker was busy. It had
 one review while its first layout run was placed (TR-1 to TR-5 in `doc/design_review.rst`), the protocol model
 of the fetch pipeline was brought to it, and the bench's `line_wait` run fails on the RTL before it. The third is
-the long turn (commit db7b8bc, issue 27): with many warps on lines of one cache set, four later writes of the set
+the long turn (commit db7b8bc): with many warps on lines of one cache set, four later writes of the set
 replaced a warp's line before the warp fetched it, so with 31 warps on one set no warp ever got an op. A warp that
 loses its line now waits for a turn, and while that turn lasts no line of its set is written once its line is
 (specification, Turns). The bench's one-set phases fail on the RTL before it one cycle past the bound, at 31 and at
