@@ -18,15 +18,57 @@
 # Here each bus net's guide boxes are read from the database. A wire box
 # (a box whose via layer is its own layer) on M2 to M4 that spans at least
 # BUS_TRUNK_MIN_GCELLS global-route cells is moved to the planned layer of
-# its direction: M7 or M5 for a vertical box, M6 for a horizontal one. The
-# end cells get the boxes for the via stack from the old layer up. A box
-# moves only if every cell under it keeps its count of wire boxes on the new
-# layer within the layer's tracks across a cell less BUS_GUIDE_ADJUSTMENT,
-# and the longest boxes go first. That share (0.1) is under the global
-# router's (0.25 on M5, 0.2 on M7): these layers carry no pin access in the
-# channels. With the router's own shares, 393 boxes (2.5 mm) of run 17's
-# guides would move and 1,553 stay; with 0.1, 491 boxes (3.1 mm) move.
-# Detailed routing then follows the new guides.
+# its direction: M7 or M5 for a vertical box, M6 for a horizontal one. A
+# cell has room when its count of wire boxes on the new layer stays within
+# the layer's tracks across a cell less BUS_GUIDE_ADJUSTMENT. That share
+# (0.1) is under the global router's (0.25 on M5, 0.2 on M7): these layers
+# carry no pin access in the channels. The longest boxes go first.
+#
+# A box moves in the runs of at least BUS_TRUNK_MIN_GCELLS cells that have
+# room, with the via stack from the old layer at both ends of each run, and
+# the rest stays on the old layer. Until run 24 a box moved only whole. In
+# the north band M6 is nearly full in a few cells along each long op net,
+# so 4.4 mm of the op bus's M4 boxes of four cells or more stayed down for
+# want of one cell. Detailed routing then follows the new guides.
+
+# Helpers on global-route cells: the part of a box at its c-th cell along
+# its length, the part from its a-th to its b-th cell, the usage keys
+# of a box on a layer, and whether a box has room on the given layers
+proc guide_cells {box cell vertical c} {
+  return [guide_span $box $cell $vertical $c $c]
+}
+
+proc guide_span {box cell vertical a b} {
+  if {$vertical} {
+    set start [$box yMin]
+    return [odb::new_Rect [$box xMin] [expr {$start + $a * $cell}] [$box xMax] [expr {$start + ($b + 1) * $cell}]]
+  }
+  set start [$box xMin]
+  return [odb::new_Rect [expr {$start + $a * $cell}] [$box yMin] [expr {$start + ($b + 1) * $cell}] [$box yMax]]
+}
+
+proc guide_keys {name box cell} {
+  set keys {}
+  for {set x [expr {[$box xMin] / $cell}]} {$x < [$box xMax] / $cell} {incr x} {
+    for {set y [expr {[$box yMin] / $cell}]} {$y < [$box yMax] / $cell} {incr y} {
+      lappend keys "$name,$x,$y"
+    }
+  }
+  return $keys
+}
+
+proc guide_room {usage_name capacity_name names box cell} {
+  upvar $usage_name usage $capacity_name capacity
+  foreach name $names {
+    foreach key [guide_keys $name $box $cell] {
+      set used [expr {[info exists usage($key)] ? $usage($key) : 0}]
+      if {$used + 1 > $capacity($name)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 
 proc bus_guides_lift {nets min_gcells} {
   set block [ord::get_db_block]
@@ -98,6 +140,7 @@ proc bus_guides_lift {nets min_gcells} {
   set candidates [lsort -integer -decreasing -index 0 $candidates]
 
   set moved 0
+  set split 0
   set kept 0
   set moved_um 0.0
   set dbu [$block getDbUnitsPerMicron]
@@ -105,74 +148,110 @@ proc bus_guides_lift {nets min_gcells} {
     lassign $candidate span net guide
     set box [$guide getBox]
     set from [[$guide getLayer] getName]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
     set vertical [expr {[$box dy] > [$box dx]}]
     set choices [expr {$vertical ? {M7 M5} : {M6}}]
-    # End cells of the box
-    if {$vertical} {
-      set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
-    } else {
-      set ends [list [list $x0 $y0 [expr {$x0 + $cell}] $y1] [list [expr {$x1 - $cell}] $y0 $x1 $y1]]
-    }
+    set low [expr {[lsearch $order $from] + 1}]
+
+    # Cells along the box, and which of them each layer has room in
+    set first 0
+    set last [expr {($vertical ? [$box dy] : [$box dx]) / $cell - 1}]
+    set best_cells 0
+    set best_runs {}
     set chosen ""
     foreach to $choices {
-      # Cells that gain a box: the trunk on the new layer, and the stack
-      # layers above the old one and below the new one at both ends
-      set gains {}
-      for {set x [expr {$x0 / $cell}]} {$x < $x1 / $cell} {incr x} {
-        for {set y [expr {$y0 / $cell}]} {$y < $y1 / $cell} {incr y} {
-          lappend gains "$to,$x,$y"
-        }
-      }
-      set low [expr {[lsearch $order $from] + 1}]
       set high [expr {[lsearch $order $to] - 1}]
-      foreach end $ends {
-        lassign $end ex0 ey0
-        for {set i $low} {$i <= $high} {incr i} {
-          set stack [lindex $order $i]
-          if {$stack in {M5 M6 M7}} {
-            lappend gains "$stack,[expr {$ex0 / $cell}],[expr {$ey0 / $cell}]"
+      set stack {}
+      for {set i $low} {$i <= $high} {incr i} {
+        if {[lindex $order $i] in {M5 M6 M7}} {
+          lappend stack [lindex $order $i]
+        }
+      }
+      set room {}
+      set stack_room {}
+      for {set c $first} {$c <= $last} {incr c} {
+        set cell_box [guide_cells $box $cell $vertical $c]
+        lappend room [guide_room usage capacity $to $cell_box $cell]
+        lappend stack_room [expr {[llength $stack] == 0 || [guide_room usage capacity $stack $cell_box $cell]}]
+      }
+      # Runs of cells with room on the new layer, cut back until both end
+      # cells also have room for the via stack, of at least min_gcells cells
+      set runs {}
+      set run_start -1
+      lappend room 0
+      for {set c $first} {$c <= $last + 1} {incr c} {
+        set fits [lindex $room [expr {$c - $first}]]
+        if {$fits && $run_start < 0} {
+          set run_start $c
+        } elseif {!$fits && $run_start >= 0} {
+          set run_end [expr {$c - 1}]
+          while {$run_start <= $run_end && ![lindex $stack_room [expr {$run_start - $first}]]} {
+            incr run_start
           }
+          while {$run_end >= $run_start && ![lindex $stack_room [expr {$run_end - $first}]]} {
+            incr run_end -1
+          }
+          if {$run_end - $run_start + 1 >= $min_gcells} {
+            lappend runs [list $run_start $run_end]
+          }
+          set run_start -1
         }
       }
-      set fits 1
-      foreach key $gains {
-        set name [lindex [split $key ,] 0]
-        set used [expr {[info exists usage($key)] ? $usage($key) : 0}]
-        if {$used + 1 > $capacity($name)} {
-          set fits 0
-          break
-        }
-      }
-      if {$fits} {
+      set cells [tcl::mathop::+ 0 {*}[lmap run $runs {expr {[lindex $run 1] - [lindex $run 0] + 1}}]]
+      if {$cells > $best_cells} {
+        set best_cells $cells
+        set best_runs $runs
         set chosen $to
-        break
       }
     }
     if {$chosen eq ""} {
       incr kept
       continue
     }
-    foreach key $gains {
-      incr usage($key)
+
+    # The runs go up with a via stack at each end, and the pieces between
+    # them stay on the old layer, each overlapping the stack's end cell
+    set layers [lrange $order [lsearch $order $from] [lsearch $order $chosen]]
+    set pieces {}
+    set next $first
+    foreach run $best_runs {
+      lassign $run run_first run_last
+      if {$run_first > $next} {
+        lappend pieces [list $next $run_first]
+      }
+      set next $run_last
+      set trunk [guide_span $box $cell $vertical $run_first $run_last]
+      foreach key [guide_keys $chosen $trunk $cell] {
+        incr usage($key)
+      }
+      odb::dbGuide_create $net $layer($chosen) $layer($chosen) $trunk 0
+      foreach end [list $run_first $run_last] {
+        set end_box [guide_span $box $cell $vertical $end $end]
+        for {set i 0} {$i < [llength $layers] - 1} {incr i} {
+          set stack_layer [lindex $layers $i]
+          if {$stack_layer in {M5 M6 M7} && $i > 0} {
+            foreach key [guide_keys $stack_layer $end_box $cell] {
+              incr usage($key)
+            }
+          }
+          odb::dbGuide_create $net $layer($stack_layer) $layer([lindex $layers [expr {$i + 1}]]) $end_box 0
+        }
+      }
+      set moved_um [expr {$moved_um + double(($run_last - $run_first + 1) * $cell) / $dbu}]
+    }
+    if {$next < $last} {
+      lappend pieces [list $next $last]
+    }
+    foreach piece $pieces {
+      lassign $piece piece_first piece_last
+      odb::dbGuide_create $net $layer($from) $layer($from) [guide_span $box $cell $vertical $piece_first $piece_last] 0
     }
     odb::dbGuide_destroy $guide
-    odb::dbGuide_create $net $layer($chosen) $layer($chosen) [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    set low [lsearch $order $from]
-    set high [lsearch $order $chosen]
-    foreach end $ends {
-      lassign $end ex0 ey0 ex1 ey1
-      for {set i $low} {$i < $high} {incr i} {
-        odb::dbGuide_create $net $layer([lindex $order $i]) $layer([lindex $order [expr {$i + 1}]]) \
-          [odb::new_Rect $ex0 $ey0 $ex1 $ey1] 0
-      }
+    if {[llength $pieces]} {
+      incr split
+    } else {
+      incr moved
     }
-    incr moved
-    set moved_um [expr {$moved_um + double(max([$box dx], [$box dy])) / $dbu}]
   }
-  puts [format "bus_guides: %d wire boxes of %d cells or more on M2 to M4 moved up (%.1f um), %d kept for want of capacity" \
-    $moved $min_gcells $moved_um $kept]
+  puts [format "bus_guides: %d wire boxes of %d cells or more on M2 to M4 moved up whole and %d in part (%.1f um), %d kept for want of capacity" \
+    $moved $min_gcells $split $moved_um $kept]
 }

@@ -73,6 +73,52 @@ if {$::env(BUS_LAYER_MIN_UM) > 0} {
   close $handle
 }
 puts "[llength $bus_nets] fill and op nets of $::env(BUS_LAYER_MIN_UM) um or more routed on M5 to M7"
+
+# Nets that repair splits off a bus net
+# repair_design and repair_timing put buffers on bus nets here and give
+# the nets behind them new names, which the list above does not hold, so
+# the incremental route gave them the signal range. In run 24 repair_design
+# at this stage split 102 op nets of the decoded-op inverters this way, and
+# they ran 52% of their length on M2 to M4. A new net joins the list when it
+# meets a listed net at a buffer, inverter or hold cell.
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+proc bus_nets_extend {} {
+  global bus_nets nets_before
+  set block [ord::get_db_block]
+  set listed [dict create]
+  foreach name $bus_nets {
+    dict set listed $name 1
+  }
+  set queue $bus_nets
+  set added 0
+  while {[llength $queue]} {
+    set net [$block findNet [lindex $queue end]]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]} continue
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+        set name [$next getName]
+        if {[dict exists $listed $name] || [dict exists $nets_before $name]} continue
+        dict set listed $name 1
+        lappend queue $name
+        set box [$next getTermBBox]
+        set length [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
+        if {$length >= $::env(BUS_LAYER_MIN_UM)} {
+          lappend bus_nets $name
+          incr added
+        }
+      }
+    }
+  }
+  puts "$added nets split off the fill and op buses by repair join them on M5 to M7"
+}
 proc bus_layers {type} {
   set block [ord::get_db_block]
   foreach name $::bus_nets {
@@ -128,6 +174,7 @@ report_worst_slack -min
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
+bus_nets_extend
 bus_layers CLOCK
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 bus_layers SIGNAL
@@ -143,6 +190,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::e
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
 detailed_placement
+bus_nets_extend
 bus_layers CLOCK
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 bus_layers SIGNAL
