@@ -145,11 +145,12 @@ Layers in routing
 -----------------
 
 Global routing gives the fill and op nets of 2 um or more (pin box, half perimeter) the clock's layer range, M5 to
-M7, and detailed routing keeps to their guides (``BUS_LAYER_MIN_UM`` in ``flow/backend.mk``). Since run 19 the
-stage then moves the bus wire boxes that the router left on M2 to M4 up (``BUS_TRUNK_MIN_GCELLS`` and
-``BUS_GUIDE_ADJUSTMENT``; see Trunks the router leaves low). The nets come from
-``scripts/bus_plan.tcl`` on the clock tree's database (``5_0_bus_nets.txt``). Shorter nets, and the hops down to
-the flops' M1 pins and the macros' M4 pins, stay on the lower layers.
+M7, and detailed routing keeps to their guides (``BUS_LAYER_MIN_UM`` in ``flow/backend.mk``). The nets come from
+``scripts/bus_plan.tcl`` on the clock tree's database (``5_0_bus_nets.txt``). The stage's timing repairs then put
+buffers on some of them, and each new net that meets a listed net at a buffer, inverter or hold cell joins the
+list before the next incremental route. At the end the stage moves the bus wire boxes that the router left on M2
+to M4 up, in whole or in part (``BUS_TRUNK_MIN_GCELLS`` and ``BUS_GUIDE_ADJUSTMENT``; see Trunks the router leaves
+low). Shorter nets, and the hops down to the flops' M1 pins and the macros' M4 pins, stay on the lower layers.
 
 M6 is the only horizontal layer among M5 to M7, and the op bus runs east and west from the decoded-op registers to
 the two buffer groups, so the grid keeps its M6 straps sparse (10.8 um in the core). The fill bus runs north in the
@@ -197,10 +198,23 @@ channels on M5 and M7.
        guides (below)
      - 81.1%
      - 77.1%
+   * - 21, 23
+     - as run 19 (not bus attempts; runs of record with the fifth line tracker and the long turn)
+     - 84.4%, 82.6%
+     - 76.3%, 73.6%
+   * - 24
+     - as run 23, from a clean checkout (not a bus attempt)
+     - 82.6%
+     - 74.0%
+   * - 25
+     - as run 24, with the nets that repair splits off the buses kept on the list, and the boxes lifted in part
+       (below)
+     - 85.9%
+     - 85.9%
 
-Run 11's figures come from its detailed-routed database, before the ECO, and those of runs 12, 14, 15, 17 and 19
-from their final databases. The op bus misses the rule after four attempts (runs 08, 11, 12 and 19), and stays a
-listed miss in ``signoff/pending``. In run 17 the fill bus missed it too, by 0.2 points: the tree stage no longer
+Run 11's figures come from its detailed-routed database, before the ECO, and those of the later runs from their
+final databases. The op bus missed the rule in four attempts (runs 08, 11, 12 and 19) and meets it from run 25
+on. In run 17 the fill bus missed it too, by 0.2 points: the tree stage no longer
 calls ``optimize_mirroring``, so that it repeats, and repair at global route then found 644 hold endpoints against
 run 15's 309. The fill bus carried 539 hold cells against 451, and 2.2 mm more of its length on M2 to M4 (117.5 mm
 in all, against 114.9 mm). Run 19 lifts the bus trunks in the guides (below) and the fill bus passes again. The rest of
@@ -320,6 +334,70 @@ the most) where the flow asks for 10 ps. The input budgets count from the regist
 buffers arrive from about 7 ps before to 27 ps after it at FF, and a hop that was a few ps short at one stage's
 estimate took a whole cell. This was read on run 17's databases (tree, global route, detailed route, final) and
 not changed; a lighter hold cell for these hops, or the beat registers clocked a little ahead, would shorten them.
+
+Nets split off by repair, and boxes lifted in part
+---------------------------------------------------
+
+Run 24, ``make`` from a clean checkout of the flow of runs 19 to 23, gave the op bus 74.0% on M5 to M7. Its
+detailed-routed database shows where the lower-layer length lies. The stage's ``repair_design`` finds slew
+violations on the long nets of the decoded-op inverters and splits them with ``BUFx12f`` and ``BUFx16f`` buffers,
+and the nets behind those buffers get new names. The bus net list was read before the repair, so these 102 nets
+were routed on the signal range and the guide lift passed them by. They hold 1.5 mm of M2, 1.3 mm of M3 and 3.0 mm
+of M4 against 5.4 mm on M5 to M7 (lengths in the table below are routed lengths of run 24's detailed-routed
+database, in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 10 10 10 12
+
+   * - op nets, by driver and loads
+     - nets
+     - M2
+     - M3
+     - M4
+     - M5 to M7
+   * - buffers from repair to the write selects
+     - 102
+     - 1,536
+     - 1,310
+     - 2,998
+     - 5,414
+   * - decoded-op inverters to the write selects or buffers
+     - 128
+     - 206
+     - 372
+     - 2,732
+     - 17,459
+   * - select logic inside the slices
+     - 1,536
+     - 380
+     - 596
+     - 233
+     - 2,242
+   * - write selects to the macros, macros to the read selects
+     - 1,024
+     - 23
+     - 99
+     - 604
+     - 6,588
+   * - the rest (registers, port and polarity buffers)
+     - 896
+     - 201
+     - 375
+     - 226
+     - 2,151
+
+Now each new net that meets a listed net at a buffer, inverter or hold cell joins the list before each
+incremental route (118 nets after ``repair_design`` and 69 after ``repair_timing`` on run 24's tree). That took
+the op bus's guides from 76.8% to 83.5% on M5 to M7 at the same slack.
+
+Most of what was left lay on M4 in the north band: 4.4 mm of op boxes of four cells or more, spread from x = 10
+um to x = 225 um, each kept down because M6 had no room in a few of the cells under it. The lift now moves a box
+in the runs of four or more cells with room, with a via stack from the old layer at both ends of each run, and
+leaves the rest on the old layer. On run 24's tree database this moved 12.2 mm of boxes (1,075 of them, 693 in
+part) against 4.7 mm, and the op guides went to 89.2% and the fill guides from 86.8% to 90.4%. Detailed routing
+then ended with no violation after five iterations (17,347 violations after the first, against run 24's 15,935),
+and run 25's final database has 85.9% for the op bus and 85.9% for the fill bus.
 
 How the nets are found
 ----------------------

@@ -4,8 +4,7 @@ Integration notes
 Naartjie-IFU is delivered as one hard block per shader core, placed 96 times in the GPU. The core's integrator
 gets the views listed at the end of these notes. What the block does at its ports, cycle by cycle, and the budget
 of every port are in :doc:`interface`. These notes give the rest: the outline, the pins, the supply, the clock and
-the views. The figures come from run 23, which took run 22's routed layout of the present RTL through the ECO and
-final stages again (``runs/run22_long_turn_layout.rst``).
+the views. The figures come from run 25, the present flow on the present RTL (``runs/run24_25_op_bus_layers.rst``).
 
 Outline and keep-outs
 ---------------------
@@ -254,17 +253,17 @@ Clock
    * - clock
      - value
    * - port
-     - ``clk``, south edge, the only clock. Its pin carries 7.7 fF at SS and 8.6 fF at FF (run 23)
+     - ``clk``, south edge, the only clock. Its pin carries 7.7 fF at SS and 8.6 fF at FF (run 25)
    * - period
      - 1,250 ps (800 MHz) in mode func, 10 ns in mode shift
    * - uncertainty
      - setup 38 ps, hold 8 ps, as the block's own sign-off takes it
    * - insertion delay at SS
-     - 342.7 ps (run 23), registers from 327.4 to 393.0 ps
+     - 344.0 ps (run 25), registers from 327.6 to 394.4 ps
    * - insertion delay at TT
-     - 246.7 ps (run 23), registers from 233.3 to 282.9 ps
+     - 247.6 ps (run 25), registers from 233.4 to 284.3 ps
    * - insertion delay at FF
-     - 192.1 ps (run 23), registers from 180.0 to 222.9 ps
+     - 193.0 ps (run 25), registers from 180.2 to 224.5 ps
 
 The insertion delay is the mean arrival of the clock at the block's registers, from an ideal edge at ``clk``, on the
 block's extracted parasitics and without derates, as the timing models are written. The port budgets of the
@@ -284,7 +283,7 @@ and the L2 need not be reset with the block (see the reset section of :doc:`inte
 reset and passes data in reset too.
 
 Every flop is a scan flop on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. The chains
-are stitched by location after placement, so their lengths follow each run. In run 23 chains 3 and 7 have 899 flops and
+are stitched by location after placement, so their lengths follow each run. In run 25 chains 3 and 7 have 899 flops and
 the other six 898 each (7,186 in all). Every scan flop's output is inverting, so a chain inverts once per flop.
 Chains 3 and 7 invert a bit and the other six pass it unchanged. ``scan_en`` must be low in mode func. Shift runs at
 100 MHz, with 5 ns in and out on every port.
@@ -381,6 +380,6 @@ OpenSTA, holds their ports, directions, widths and clock pin to the interface an
 clock table, and times the block in a top of its own, with every port at its budget counted from the insertion
 delay, for setup and hold at both corners. It reads the GDS with KLayout and holds its top cell, outline, pin
 shapes and labels to the LEF. Any miss rejects the views (exit status 1), and ``make accept-views-bad`` shows each
-kind of miss rejected on a bad case in ``tests/cases/``. Run 23's views are accepted. Their ports keep at least
-89.2 ps of setup slack at SS (``redir_warp[2]``) and 33.5 ps of hold slack at FF (``l2fill_data[142]``) in the
+kind of miss rejected on a bad case in ``tests/cases/``. Run 25's views are accepted. Their ports keep at least
+96.6 ps of setup slack at SS (``sched2_req[2]``) and 34.3 ps of hold slack at FF (``sched0_req[5]``) in the
 models.
