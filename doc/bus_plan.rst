@@ -338,7 +338,7 @@ not changed; a lighter hold cell for these hops, or the beat registers clocked a
 Nets split off by repair, and boxes lifted in part
 ---------------------------------------------------
 
-Run 24, ``make`` from a clean checkout of the flow of runs 19 to 23, gave the op bus 74.0% on M5 to M7. Its
+Run 24, ``make`` from a clean checkout of commit 503efad, gave the op bus 74.0% on M5 to M7. Its
 detailed-routed database shows where the lower-layer length lies. The stage's ``repair_design`` finds slew
 violations on the long nets of the decoded-op inverters and splits them with ``BUFx12f`` and ``BUFx16f`` buffers,
 and the nets behind those buffers get new names. The bus net list was read before the repair, so these 102 nets
@@ -396,7 +396,7 @@ um to x = 225 um, each kept down because M6 had no room in a few of the cells un
 in the runs of four or more cells with room, with a via stack from the old layer at both ends of each run, and
 leaves the rest on the old layer. On run 24's tree database this moved 12.2 mm of boxes (1,075 of them, 693 in
 part) against 4.7 mm, and the op guides went to 89.2% and the fill guides from 86.8% to 90.4%. Detailed routing
-then ended with no violation after five iterations (17,347 violations after the first, against run 24's 15,935),
+then ended with no violation after eight iterations (17,347 violations after the first, against run 24's 15,935),
 and run 25's final database has 85.9% for the op bus and 85.9% for the fill bus.
 
 How the nets are found

@@ -4,7 +4,8 @@ Integration notes
 Naartjie-IFU is delivered as one hard block per shader core, placed 96 times in the GPU. The core's integrator
 gets the views listed at the end of these notes. What the block does at its ports, cycle by cycle, and the budget
 of every port are in :doc:`interface`. These notes give the rest: the outline, the pins, the supply, the clock and
-the views. The figures come from run 25, the present flow on the present RTL (``runs/run24_25_op_bus_layers.rst``).
+the views. The figures come from run 25, the present flow on the present RTL, which run 26 rebuilt from a clean
+checkout (``runs/run24_25_op_bus_layers.rst``).
 
 Outline and keep-outs
 ---------------------
@@ -239,8 +240,8 @@ five columns of two, where a good alignment gives 18. The feed points are genera
 
 The IR-drop limit is shared between the levels, because their drops add. The block's share is 3% of the supply on
 each rail, from M9 under the pads to the cells. The drop from the package through the bumps to M9 is the core's,
-and the core's budget must leave the block its 3%. Run 23 reads 2.17% on ``VDD`` and 1.98% on ``VSS``, worst at the
-north-west buffer macro. That figure, and the 91.5 mW at TT on the bench's workload (run 23), are estimates, because the macros' power is assumed (3.0 mW for each 256x128, 0.6 mW for each
+and the core's budget must leave the block its 3%. Run 26 reads 2.17% on ``VDD`` and 1.98% on ``VSS``, worst at the
+north-west buffer macro. That figure, and the 91.5 mW at TT on the bench's workload (run 26), are estimates, because the macros' power is assumed (3.0 mW for each 256x128, 0.6 mW for each
 32x46 and 1.2 mW for each 64x64) and their models are typical only.
 
 Clock

@@ -242,6 +242,39 @@ Overflow and DRC are blank until routing.
      - 0
      - 0
      - 53.90% final
+   * - 24
+     - 503efad
+     - clean checkout of the present flow to GDS; own checks but the bus plan pass (op bus 74.0%, fill 82.6%)
+     - +9.9 (flow)
+     - 0.00
+     - not run
+     - +4.9 (FF, flow)
+     - 0
+     - 0
+     - 53.90% final
+   * - 25
+     - ce89a4c
+     - run 24's tree database through global routing with the split nets on the bus list and boxes lifted in
+       part, to GDS and views; op bus 85.9%, fill 85.9%; sign-off on its build from 3aceabe: SIGNOFF PASS (lock
+       not compared)
+     - +6.2 (sign-off)
+     - 0.00
+     - met, +6.2
+     - +3.6 (FF), +11.6 (SS)
+     - 0
+     - 0
+     - 53.91% final
+   * - 26
+     - 3aceabe
+     - ``make signoff`` from a clean checkout: equals run 25 byte for byte to the final database; every own check
+       passes, SIGNOFF PASS (29 passed); op bus 85.9%, fill 85.9%
+     - +6.2 (sign-off)
+     - 0.00
+     - met, +6.2
+     - +3.6 (FF), +11.6 (SS)
+     - 0
+     - 0
+     - 53.91% final
 
 The sign-off of run 09 is excerpted in ``run09_signoff.txt``, and its main figures are recorded in ``signoff.csv``
 for the sign-off's record check.
@@ -271,4 +304,5 @@ Records
    run20_tracker_turns
    run21_area_and_slew
    run22_long_turn_layout
+   run24_25_op_bus_layers
    mutants_survivors

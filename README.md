@@ -6,26 +6,22 @@ its resident warps (31, set by `NUM_WARPS`), reads two 64-bit instructions for i
 one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at the slow corner (SS, 0.63 V,
 100 C). The GPU places 96 copies, one per shader core.
 
-![Routed design, cells coloured by unit](runs/img/run23_routed.png)
+![Routed design, cells coloured by unit](runs/img/run26_routed.png)
 
-*Run 23, the routed design after the timing ECO, fill not drawn (commit a113178): macros grey, cells by unit (PC
+*Run 26, the routed design after the timing ECO, fill not drawn (commit 3aceabe): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: not signed off.** The op bus's share on M5 to M7 is a listed miss (73.6% against 80%), and no `make
-signoff` from a clean checkout has passed on the present RTL. Release 1.5 is run 23, on which `signoff run` passes.
+**Status: signed off.** `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit 3aceabe
+(run 26) rebuilt every stage to GDS, passed every own check and ended SIGNOFF PASS with 29 passed
+(`runs/run26_signoff.txt`): setup +6.2 ps at SS, hold +3.6 ps at FF, worst slew 316.9 ps against 320 ps, and the
+fill and op buses at 85.9% of their routed length on M5 to M7.
 
 The RTL on main has the long turn (commit db7b8bc): a warp whose line was replaced by later writes of its set
 before it fetched it waits for a turn, and no line of its set is written while that turn lasts, so every warp that
-misses gets its line within the interface's bound B, however many warps share a set. Its layout is run 23
-(`runs/run22_long_turn_layout.rst`). Run 22, the flow of run 21 on this RTL from a clean clone of db7b8bc, ended at
-54.04% utilization, over the bound of 54%. Run 23 took run 22's detail-routed database through an ECO that first
-downsizes drivers on paths with setup slack (commit a113178), then through the final stages, and ends at 53.90%.
-Run 23 is therefore not a build from a clean checkout, since its stages up to detailed routing are run 22's.
-`signoff run` on run 23's build from a checkout of commit 08cacbb, which carries its views, ends SIGNOFF PASS with
-29 passed (`runs/run23_signoff.txt`): setup +10.2 ps at SS, hold +2.2 ps at FF, no pin over the slew limit. The own
-bus plan check fails on the op bus, so `make signoff` would exit non-zero on this database. `signoff run --release`
-on the same build from commit cf7dc03 passes with 30 (`runs/run23_release.txt`), and release 1.5 is run 23
-(`doc/release.rst`).
+misses gets its line within the interface's bound B, however many warps share a set. Its layout reached the op
+bus's layer rule with commit ce89a4c: the global-route stage keeps the nets that timing repair splits off the buses
+on M5 to M7, and it lifts a bus box that does not fit whole in the runs of cells that have room
+(`runs/run24_25_op_bus_layers.rst`). Release 1.5 (run 23) is the layout before that change.
 
 The line refill target of 8 cycles is met only for an L2 that sends a line's first beat within 2 cycles of the
 request word: the bench of db7b8bc measures 7.21 cycles a line at an L2 latency of 1, 7.54 at 2, 8.33 at 3, 9.04 at
@@ -33,34 +29,34 @@ request word: the bench of db7b8bc measures 7.21 cycles a line at an L2 latency 
 
 ## Targets and results
 
-Figures come from run 23's sign-off and own checks, and bench figures from the bench that sign-off ran at commit
-08cacbb, unless the row names another source. Rows marked *estimate* rest on the SRAM macros' typical-only models (derated
+Figures come from run 26's sign-off and own checks, and bench figures from the bench that sign-off ran at commit
+3aceabe, unless the row names another source. Rows marked *estimate* rest on the SRAM macros' typical-only models (derated
 10% at SS and FF) or on assumed macro powers.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, mode func (*estimate*) | 1,250 ps at SS | worst setup +10.2 ps at SS; +150.9 ps at TT, +213.5 ps at FF | sign-off slack, run 23 |
-| hold, both modes (*estimate*) | 0 ps at SS, TT and FF | +10.5 ps at SS, +8.5 ps at TT, +2.2 ps at FF | sign-off slack, run 23 |
-| arbiter loop | 1,000 ps at SS | met with +10.2 ps after routing (arrival 1,340.9 ps against 1,351.1 ps, clock latencies included) | `make arbiter-loop`, run 23 |
-| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | bench, 08cacbb |
+| clock, mode func (*estimate*) | 1,250 ps at SS | worst setup +6.2 ps at SS; +148.8 ps at TT, +211.4 ps at FF | sign-off slack, run 26 |
+| hold, both modes (*estimate*) | 0 ps at SS, TT and FF | +11.6 ps at SS, +9.2 ps at TT, +3.6 ps at FF | sign-off slack, run 26 |
+| arbiter loop | 1,000 ps at SS | met with +6.2 ps after routing (arrival 1,345.0 ps against 1,351.2 ps, clock latencies included) | `make arbiter-loop`, run 26 |
+| ops into the buffers on hits | at least 1.99 per cycle | 2.000 | bench, 3aceabe |
 | line refill | at most 8 cycles | 7.21 cycles a line at an L2 latency of 1 and 7.54 at 2; **missed above 2**: 8.33 at 3, 9.04 at 5, 11.04 at 9 | bench `refill`, db7b8bc |
 | every warp that misses gets its line | within B = 2 (W + 1) (3λ + 10N + 134) + 14N + 24 cycles of the interface (29,066 at 31 warps and an L2 latency of 1) | one-set phases (`one_set`) at an L2 latency of 1: worst 1,853 cycles (cold start, prefetch on), 1,685 (prefetch off), 1,790 (branching); at 32 warps 2,114, 1,944 and 2,064 (B 30,634). The earlier workloads, still judged on the earlier and tighter bound: 577 cycles in the cold-branch workload, 284 in the cold start, 1,161 with a blocked turn owner | bench `line_wait`, b1ad8fa; `make one-set-32` |
-| redirect to first op | at most 7 cycles | 6 | bench, 08cacbb |
-| scheduler request to op | at most 4 cycles | 3 | bench, 08cacbb |
-| feedthrough stages | exactly 2 | 2 | bench, 08cacbb |
-| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.90% on the final database (52% +- 2) | sign-off goals, `make check-floorplan-final`, run 23 |
-| cells | 39,000 planned | 38,694 synthesized at `NUM_WARPS` 31 (sign-off's size check passes); 44,785 placed with buffers | sign-off size, run 23 |
-| SLVT share | at most 25% | 7.02% of 44,785 cells | `make vt-share-final`, run 23 |
-| scan | every flop on 8 chains within 5% | 7,186 flops, chains of 898 and 899, shift simulation of the final netlist passes | `make scan-sim-final`, run 23 |
-| static IR drop (*estimate*) | at most 3% a rail | 2.17% (15.2 mV), worst rail | sign-off ir, run 23 |
-| slew at SS | 320 ps | no pin over the limit, worst 303.4 ps | sign-off electrical, run 23 |
-| clock | slew 60 ps at TT, port registers within 62.5 ps | 44.5 ps; port registers within 22.2 ps at SS | sign-off clocks, run 23 |
-| fill and op buses on M5 to M7 | at least 80% of length | fill 82.6%; **op 73.6% (missed)** | `make bus-plan`, run 23 |
-| power at TT (*estimate*) | not bounded | 91.5 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.2 mW) | sign-off power, run 23 |
-| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 23 |
-| coverage | 90% of lines and branches | 99.6% and 99.5% (at 31 warps no bench run keeps a second queued line request while none pops, `ifu_fill_link.sv` lines 190 and 191) | sign-off coverage, run 23 |
-| mutants | the sign-off's bars | 29 of 30 and 17 of 20 with the internal testbench (28 of 30 and 17 of 20 without it); 22, 99, 100 and 102 survive | sign-off mutants on the RTL of b1ad8fa; `runs/mutants_survivors.rst` |
-| hand-off views | accepted by the integrator's check | run 23's views accepted | `scripts/accept_views.py`, run 23 |
+| redirect to first op | at most 7 cycles | 6 | bench, 3aceabe |
+| scheduler request to op | at most 4 cycles | 3 | bench, 3aceabe |
+| feedthrough stages | exactly 2 | 2 | bench, 3aceabe |
+| outline | 2:1, long side east-west, 52%, die area 27,700 to 27,720 um2 | die 235.44 x 117.72 um (27,716 um2); 53.91% on the final database (52% +- 2) | sign-off goals, `make check-floorplan-final`, run 26 |
+| cells | 39,000 planned | 38,694 synthesized at `NUM_WARPS` 31 (sign-off's size check passes); 44,812 placed with buffers | sign-off size, run 26 |
+| SLVT share | at most 25% | 7.01% of 44,812 cells | `make vt-share-final`, run 26 |
+| scan | every flop on 8 chains within 5% | 7,186 flops, chains of 898 and 899, shift simulation of the final netlist passes | `make scan-sim-final`, run 26 |
+| static IR drop (*estimate*) | at most 3% a rail | 2.17% (15.2 mV), worst rail | sign-off ir, run 26 |
+| slew at SS | 320 ps | no pin over the limit, worst 316.9 ps | sign-off electrical, run 26 |
+| clock | slew 60 ps at TT, port registers within 62.5 ps | 44.3 ps; port registers within 23.6 ps at SS | sign-off clocks, run 26 |
+| fill and op buses on M5 to M7 | at least 80% of length | fill 85.9%, op 85.9% | `make bus-plan`, run 26 |
+| power at TT (*estimate*) | not bounded | 91.5 mW on the bench's workload (macros 77.9 mW, assumed; leakage 2.2 mW) | sign-off power, run 26 |
+| DRC and LVS | clean | clean (the deck's stock markers are not judged) | sign-off drc and lvs, run 26 |
+| coverage | 90% of lines and branches | 99.6% and 99.5% (at 31 warps no bench run keeps a second queued line request while none pops, `ifu_fill_link.sv` lines 190 and 191) | sign-off coverage, run 26 |
+| mutants | the sign-off's bars | 29 of 30 and 17 of 20 with the internal testbench (28 of 30 and 17 of 20 without it); 22, 99, 100 and 102 survive | sign-off mutants, run 26; `runs/mutants_survivors.rst` |
+| hand-off views | accepted by the integrator's check | run 26's views accepted | `scripts/accept_views.py`, run 26 |
 
 `NUM_WARPS` is 31. After the fifth line tracker, trial synthesis gave 39,787 cell instances at 32 warps, 38,838 at 31
 and 37,648 at 30, against 39,000 planned, so 31 is the nearest setting; nothing is padded or cut.
@@ -90,12 +86,20 @@ was fixed at the freeze from run 09's placed cells (6,200.9 um2 plus
 Closed on main's RTL: the specification, interface and integration notes (`doc/`), the review tables, the protocol
 models, the reference model and its tests, the RTL, the testbench (twelve runs, every figure within its bound,
 the line refill only at an L2 latency of 2 or less), coverage (99.6% and 99.5%), mutants, the four-state reset
-check, and on run 23's database the utilization, the slew limit, the scan shift simulation, the SLVT share, setup
-and hold in both modes at every corner, the arbiter loop, clock slew and port skew, equivalence, DRC, LVS, routing,
-the fill bus's layers and the views' acceptance. Release 1.5 (run 23) passed `signoff run --release` with its views
-accepted.
+check, and on run 26's database, built by `make signoff` from a clean checkout, the utilization, the slew limit, the
+scan shift simulation, the SLVT share, setup and hold in both modes at every corner, the arbiter loop, clock slew
+and port skew, equivalence, DRC, LVS, routing, the fill and op buses' layers and the views' acceptance. Release
+1.5 (run 23) passed `signoff run --release` with its views accepted.
+
 Since run 12:
 
+- runs 24 to 26 brought the op bus onto M5 to M7 (`runs/run24_25_op_bus_layers.rst`). Run 24, a clean build of
+  the flow of run 23, gave it 74.0%. The global-route stage's `repair_design` splits the long decoded-op nets with
+  buffers, and the 102 nets behind those buffers were not on the bus net list, so they were routed on the signal
+  range and carried 1.5 mm of the bus's 2.4 mm on M2 and 1.3 mm of its 2.8 mm on M3. The stage now adds such nets
+  before each incremental route, and it lifts a bus box in the runs of cells where M5 to M7 have room instead of
+  only whole. Run 25 took run 24's tree through the new stage (op and fill 85.9%), and run 26, `make signoff` from a
+  clean checkout of the commit with run 25's views, rebuilt it;
 - runs 22 and 23 laid out the long turn (`runs/run22_long_turn_layout.rst`). Run 22, with run 21's flow, came out
   at 54.04%, since the repairs after placement added 95 more hold cells after the tree than in run 21. The ECO now
   downsizes drivers on a quarter of the endpoints with setup slack before hold repair, and its slew step has six
@@ -143,13 +147,9 @@ Since run 12:
 
 Open:
 
-- Run 23 is not a build from a clean checkout. Its build folder is a copy of run 22's, dated so that make rebuilt
-  nothing by date, and every stage up to detailed routing kept its content stamp; those stages ran at db7b8bc,
-  whose flow differs from a113178's only in the ECO stage and the bus net list's order. A clean rebuild of the
-  present flow has not been run, and sign-off's `rebuilt` check compared only the views with run 23's.
 - The area recovery in the ECO works almost only on buffers and ignores slew, so the slew step sizes part of it
   back up (64 drivers in four rounds in run 23). At 100% of the endpoints it had not ended after 14 minutes, so a
-  quarter is used, and run 23 keeps only 0.1% of utilization in hand.
+  quarter is used, and run 26 keeps only 0.09% of utilization in hand (53.91% against 54%).
 - The line refill misses 8 cycles a line for an L2 whose first beat comes 3 or more cycles after the request
   word (8.33 at 3). Meeting it there needs more lines in flight than the one fill buffer and one prefetch buffer
   that requirement 2 names, so it is listed, not changed.
@@ -180,22 +180,20 @@ Open:
 - The first setup repair at global route took 1,200 iterations and 2 hours 5 minutes in run 21 and ended at
   -25.2 ps; the SLVT pass after it met timing. In run 22 it started from -50.5 ps instead of -67.6 ps and took a
   few minutes. `-max_passes` was found not to bound it, and no bound was adopted.
-- The bus plan's op bus: 73.6% of its length on M5 to M7 against 80% (run 23; run 21: 76.3%, run 19: 77.1%), one row in
-  `signoff/pending`, so `make bus-plan` and with it `make signoff` fail. It is a listed miss after four attempts
-  (run 08's probe, runs 11, 12 and 19): most of its lower-layer length lies on the 100 decoded-op inverter nets
-  that cross the north band to all four slices, which the global router leaves partly on M4, and the guide lift
-  moves such a box only where M6 has room (`doc/bus_plan.rst`).
+- The guide lift now fills M6 in the north band up to 90% of its tracks in more cells, while its count leaves out
+  the grid's M6 straps, which the router's own capacity includes. Detailed routing converged in run 25 in eight
+  iterations (six in run 24), and no other layout has been routed with the change.
 - The fill's hop from the pins to the beat register carries two or three hold cells a bit and ends with 39 ps of
   hold slack at FF on average where the flow asks for 10 ps (run 17's databases, read and not changed); a lighter
   hold cell there, or the beat registers clocked a little ahead, would shorten it (`doc/bus_plan.rst`).
 - Dropping the mirroring costs wire: the first global route is 2.5% longer (621,131 against 606,136 um) in run 17.
   A mirroring step that visits cells in name order (`runs/trials/mirror_cells.tcl`, a scratch trial) repeats and
   wins back less than half of it, and was not adopted.
-- Thin margins on run 23's database: hold +2.2 ps at FF by sign-off, 2.5 ps below the flow's own figure, setup
-  +10.2 ps at SS and the arbiter loop +10.2 ps, the utilization 0.1% under its upper bound (53.90% against 54%),
-  and the worst slew 303.4 ps at SS against 320 ps. The flow's
-  port timing uses one reference register for all corners, where sign-off picks one per corner, so the flow's input
-  hold at FF can differ from sign-off's by about 12 ps either way (run 12's `scan_in[7]`).
+- Thin margins on run 26's database: hold +3.6 ps at FF by sign-off, 1.1 ps below the flow's own figure, setup
+  +6.2 ps at SS and the arbiter loop +6.2 ps (run 23: +10.2 ps), the utilization 0.09% under its upper bound, and
+  the worst slew 316.9 ps at SS against 320 ps (run 23: 303.4 ps). The flow's port timing uses one reference
+  register for all corners, where sign-off picks one per corner, so the flow's input hold at FF can differ from
+  sign-off's by about 12 ps either way (run 12's `scan_in[7]`).
 - The integrator's check holds the Liberty models' insertion delays to the figures in `doc/integration.rst`, so
   the notes must be brought to each new run of record before its views are accepted.
 - The scripts in `runs/trials/` are trials outside the build and CI. `first_route.tcl`, `guide_share.py` and
