@@ -1,6 +1,57 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 hands the core integrator the block as run 26 built it: ``make signoff`` from a clean checkout of
+commit 3aceabe, with run 25's views. Its RTL is release 1.5's. Its flow differs in the global-route stage (commit
+ce89a4c): the nets that timing repair splits off the fill and op buses keep the buses' layer range, and a bus box
+that the router left on M2 to M4 moves up in the runs of cells where M5 to M7 have room, so the op bus meets its
+layer rule (85.9% on M5 to M7 against 80%). ``make signoff`` ended SIGNOFF PASS with 29 passed and
+every own check passing (``runs/run26_signoff.txt``), and ``signoff run --release`` on the same build from commit
+df3abc0 ended SIGNOFF PASS with 30 passed (``runs/run26_release.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - where
+   * - RTL, testbenches, constraints by mode, flow scripts
+     - ``rtl/``, ``tb/``, ``constraints/``, ``flow/``
+   * - LEF abstract, pin order, Liberty at SS, TT and FF, bus plan table
+     - ``views/``, built from run 25's final database by ``make views`` and rebuilt equal by run 26; the LEF and
+       the pin order equal release 1.5's
+   * - GDS, netlist, SPEF, SDC by mode
+     - rebuilt by ``make signoff`` and ``make views`` into ``build/flow/views/``, not committed
+   * - integration notes
+     - :doc:`integration`, with run 25's insertion delays (344.0 ps at SS, 247.6 ps at TT, 193.0 ps at FF)
+   * - sign-off figures
+     - ``runs/signoff.csv``, ``runs/run26_signoff.txt`` and ``runs/run24_25_op_bus_layers.rst``
+
+The timing models and the IR and power figures rest on typical-only SRAM models and assumed macro powers, so they
+are estimates. The line refill and the waits for a line are as in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - run 26
+   * - setup, hold at SS (ps)
+     - +6.2, +11.6 (hold +3.6 at FF)
+   * - utilization, cells synthesized and placed
+     - 53.91%, 38,694 and 44,812
+   * - fill and op buses on M5 to M7
+     - 85.9%, 85.9%
+   * - clock slew at TT, port register spread at SS in mode func (ps)
+     - 44.3, 23.6
+   * - IR drop, power at TT (estimates)
+     - 2.17%, 91.5 mW
+   * - mutants with the port testbench alone, coverage
+     - 28 of 30 and 17 of 20; 99.6% of lines and 99.5% of branches
+
 Release 1.5
 -----------
 

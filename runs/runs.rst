@@ -267,7 +267,8 @@ Overflow and DRC are blank until routing.
    * - 26
      - 3aceabe
      - ``make signoff`` from a clean checkout: equals run 25 byte for byte to the final database; every own check
-       passes, SIGNOFF PASS (29 passed); op bus 85.9%, fill 85.9%
+       passes, SIGNOFF PASS (29 passed); op bus 85.9%, fill 85.9%; ``--release`` from df3abc0: SIGNOFF PASS
+       (30 passed), release 1.6
      - +6.2 (sign-off)
      - 0.00
      - met, +6.2

@@ -21,7 +21,8 @@ before it fetched it waits for a turn, and no line of its set is written while t
 misses gets its line within the interface's bound B, however many warps share a set. Its layout reached the op
 bus's layer rule with commit ce89a4c: the global-route stage keeps the nets that timing repair splits off the buses
 on M5 to M7, and it lifts a bus box that does not fit whole in the runs of cells that have room
-(`runs/run24_25_op_bus_layers.rst`). Release 1.5 (run 23) is the layout before that change.
+(`runs/run24_25_op_bus_layers.rst`). `signoff run --release` on run 26's build from commit df3abc0 passes with
+30 (`runs/run26_release.txt`), and release 1.6 is run 26 (`doc/release.rst`).
 
 The line refill target of 8 cycles is met only for an L2 that sends a line's first beat within 2 cycles of the
 request word: the bench of db7b8bc measures 7.21 cycles a line at an L2 latency of 1, 7.54 at 2, 8.33 at 3, 9.04 at
@@ -89,7 +90,7 @@ the line refill only at an L2 latency of 2 or less), coverage (99.6% and 99.5%),
 check, and on run 26's database, built by `make signoff` from a clean checkout, the utilization, the slew limit, the
 scan shift simulation, the SLVT share, setup and hold in both modes at every corner, the arbiter loop, clock slew
 and port skew, equivalence, DRC, LVS, routing, the fill and op buses' layers and the views' acceptance. Release
-1.5 (run 23) passed `signoff run --release` with its views accepted.
+1.6 (run 26) passed `signoff run --release` with its views accepted.
 
 Since run 12:
 
