@@ -95,7 +95,7 @@ and port skew, equivalence, DRC, LVS, routing, the fill and op buses' layers and
 Since run 12:
 
 - runs 24 to 26 brought the op bus onto M5 to M7 (`runs/run24_25_op_bus_layers.rst`). Run 24, a clean build of
-  the flow of run 23, gave it 74.0%. The global-route stage's `repair_design` splits the long decoded-op nets with
+  commit 503efad, gave it 74.0%. The global-route stage's `repair_design` splits the long decoded-op nets with
   buffers, and the 102 nets behind those buffers were not on the bus net list, so they were routed on the signal
   range and carried 1.5 mm of the bus's 2.4 mm on M2 and 1.3 mm of its 2.8 mm on M3. The stage now adds such nets
   before each incremental route, and it lifts a bus box in the runs of cells where M5 to M7 have room instead of
