@@ -37,7 +37,7 @@ STAMP := python3 flow/stamp.py
 REPAIRED := $(BUILD)/3_4_repair_timing.odb
 PLACED := $(BUILD)/3_place.odb
 
-.PHONY: all synth floorplan place report early check-floorplan check-floorplan-bad vt-share vt-share-bad clean-flow model test bench one-set-32 FORCE
+.PHONY: all synth floorplan place report early check-floorplan check-floorplan-bad vt-share vt-share-bad clean-flow model test bench one-set-32 bench-faults bench-faults-bad FORCE
 all: place
 
 # Protocol models, reference model and bench
@@ -67,6 +67,18 @@ one-set-32:
 	$(ONE_SET_BUILD)/bench +test=one_set > $(ONE_SET_BUILD)/one_set.log 2>&1 || true
 	grep -E '^(CASE|INFO one set|BENCH)|%Error' $(ONE_SET_BUILD)/one_set.log
 	grep -qx 'BENCH PASS' $(ONE_SET_BUILD)/one_set.log && ! grep -qE 'BENCH FAIL|%Error' $(ONE_SET_BUILD)/one_set.log
+
+# The port testbench on the faults in tests/cases/bench_fault_*.patch, each of which its named bench run must
+# catch (scripts/bench_fault.sh: 0 caught, 1 not caught, 2 did not run). bench-faults-bad runs a patch that
+# changes a comment only, which the script must report as not caught.
+BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_fault_*.patch))
+
+bench-faults:
+	@test -n "$(BENCH_FAULTS)" || { echo "no bench faults in tests/cases"; exit 2; }
+	@for fault in $(BENCH_FAULTS); do THREADS=$(THREADS) bash scripts/bench_fault.sh $$fault || exit 1; done
+
+bench-faults-bad:
+	THREADS=$(THREADS) bash scripts/bench_fault.sh tests/cases/bench_nofault_comment.patch; test $$? -eq 1
 
 # Scan shift through every chain of the placed netlist, and four-state RTL from reset
 # Each must fail its bad cases with exit status 1; 2 means the check did not run.

@@ -192,6 +192,9 @@ module naartjie_ifu_tb;
   longint unsigned demand_log[$];
   int prefetch_words = 0;
   int beats_dropped = 0;
+  // kinds of the request words that moved while kind_log_on is set
+  bit kind_log_on = 1'b0;
+  bit [1:0] kind_log[$];
 
   // Prefetch and re-request rules since the last resynchronization word
   localparam int IDLE_GAP = 30;
@@ -706,6 +709,8 @@ module naartjie_ifu_tb;
 
     if (resync_state == 1 && word[63:62] != 2'd3)
       fail($sformatf("request word %h moved before the resynchronization word", word));
+    if (kind_log_on)
+      kind_log.push_back(word[63:62]);
 
     case (word[63:62])
       2'd3: begin
@@ -2532,6 +2537,47 @@ module naartjie_ifu_tb;
       for (int k = 0; k < 4; k++)
         wait_response(ids[k]);
     end
+    wait_quiet();
+
+    // A demand line on an idle link is followed, as the next line request, by a prefetch of the next
+    // line. With l2req_ready low the demand word is held at the port and the prefetch waits behind it;
+    // four reads are then queued. When ready rises, the demand moves first and, since both kinds then
+    // wait, the words alternate: read, prefetch, read, and the last two reads.
+    say($sformatf("CASE config: read responses and line requests alternate while both wait"));
+    set_enable('0);
+    wait_quiet();
+    set_prefetch(1'b1);
+    read_mask = '0;
+    w = 10;
+    redirect(w, 48'h0000_00D8_0000);
+    wait_redirects();
+    wait_quiet(IDLE_GAP + 10);
+    ready_low_until = 64'h7FFF_FFFF_FFFF;
+    set_enable(32'h1 << w);
+    step(40);
+    if (!o_req_valid || o_req_data[63:62] != 2'd0)
+      fail($sformatf("bench: no demand line held at the stalled port (valid %b, word %h)", o_req_valid, o_req_data));
+    for (int k = 0; k < 4; k++)
+      ids[k] = cfg_push(2'd2, 8'(k % 2), 32'h0);
+    wait_sent(ids[3], c2);
+    wait_cycle(c2 + 10);
+    kind_log.delete();
+    kind_log_on = 1'b1;
+    ready_low_until = now + 1;
+    c1 = now;
+    while (kind_log.size() < 6) begin
+      step();
+      if (now > c1 + 100)
+        fail($sformatf("only %0d request words moved in 100 cycles after l2req_ready rose", kind_log.size()));
+    end
+    kind_log_on = 1'b0;
+    if (!(kind_log[0] == 2'd0 && kind_log[1] == 2'd2 && kind_log[2] == 2'd1 && kind_log[3] == 2'd2 &&
+          kind_log[4] == 2'd2 && kind_log[5] == 2'd2))
+      fail($sformatf("with reads and lines waiting, request word kinds %0d %0d %0d %0d %0d %0d, expected 0 2 1 2 2 2",
+                     kind_log[0], kind_log[1], kind_log[2], kind_log[3], kind_log[4], kind_log[5]));
+    for (int k = 0; k < 4; k++)
+      wait_response(ids[k]);
+    set_enable('0);
     wait_quiet();
 
     say($sformatf("CASE config: a fetch enable takes effect for the selection two cycles after its beat"));

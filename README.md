@@ -94,6 +94,11 @@ and port skew, equivalence, DRC, LVS, routing, the fill and op buses' layers and
 
 Since run 12:
 
+- the bench's `config` run holds a demand line, its prefetch and four read responses at a stalled request link
+  and checks that, once the demand has moved, they leave read, prefetch, read, read, read (interface, request
+  link: a read response and a line request that both wait alternate). A fill-link fault that keeps the read
+  side's turn after a response, and gives it up in an idle cycle, fails it, which `make bench-faults` checks in
+  CI;
 - runs 24 to 26 brought the op bus onto M5 to M7 (`runs/run24_25_op_bus_layers.rst`). Run 24, a clean build of
   commit 503efad, gave it 74.0%. The global-route stage's `repair_design` splits the long decoded-op nets with
   buffers, and the 102 nets behind those buffers were not on the bus net list, so they were routed on the signal
@@ -217,7 +222,8 @@ Open:
 | `make test`, `make xprop`, `make scan-sim` | reference model tests, four-state reset check, scan shift simulation on the placed netlist |
 | `make scan-sim-final vt-share-final check-floorplan-final arbiter-loop bus-plan` | the own checks on the final database and netlist |
 | `make scan-sim-bad xprop-bad check-floorplan-bad vt-share-bad arbiter-loop-bad bus-plan-bad power-sources-bad accept-views-bad` | each own check on its bad input, which it must reject |
-| `bash .ci/run` | what CI runs: sign-off lock, design, bench, coverage and mutants, the model tests, `make place`, the early sign-off on the placed database and the floorplan check |
+| `make bench-faults`, `make bench-faults-bad` | the port testbench on each RTL fault in `tests/cases/bench_fault_*.patch`, whose named run must fail, and on a patch that changes a comment only, which must be reported as not caught |
+| `bash .ci/run` | what CI runs: sign-off lock, design, bench, coverage and mutants, the model tests, the bench on the listed RTL faults, `make place`, the early sign-off on the placed database and the floorplan check |
 
 A back-end stage can start from a saved database of another build folder: `PLACED_DB=` for the clock tree and
 `CTS_DB=` for global routing. A stage reruns only when the content of its inputs changes.
@@ -236,7 +242,7 @@ where it lies under `$FLOW_HOME/platforms/asap7` and is not copied.
 | `rtl/` | the design, one module per file |
 | `sim/` | behavioural models of the three macros |
 | `tb/` | the self-checking testbench |
-| `model/`, `tests/` | the Python reference model and its tests, and the bad inputs of the own checks |
+| `model/`, `tests/` | the Python reference model and its tests, the bad inputs of the own checks, and the RTL faults that the testbench must catch |
 | `formal/` | Murphi models of the fill link and the fetch pipeline, and the arbiter and PC table's equivalence run |
 | `constraints/` | SDC by mode, and the flow's own file |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and views stages |
