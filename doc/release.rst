@@ -31,7 +31,9 @@ df3abc0 ended SIGNOFF PASS with 30 passed (``runs/run26_release.txt``).
      - ``runs/signoff.csv``, ``runs/run26_signoff.txt`` and ``runs/run24_25_op_bus_layers.rst``
 
 The timing models and the IR and power figures rest on typical-only SRAM models and assumed macro powers, so they
-are estimates. The line refill and the waits for a line are as in release 1.5.
+are estimates. The line refill and the waits for a line are as in release 1.5. The line refill misses its target
+above an L2 latency of 2 (8.33 cycles a line at 3, 9.04 at 5, 11.04 at 9), a listed miss, so release 1.6 is not
+signed off.
 
 .. list-table::
    :header-rows: 1

@@ -267,8 +267,9 @@ Overflow and DRC are blank until routing.
    * - 26
      - 3aceabe
      - ``make signoff`` from a clean checkout: equals run 25 byte for byte to the final database; every own check
-       passes, SIGNOFF PASS (29 passed); op bus 85.9%, fill 85.9%; ``--release`` from df3abc0: SIGNOFF PASS
-       (30 passed), release 1.6
+       passes, SIGNOFF PASS (29 passed), with the refill goal read at an L2 latency of 1; op bus 85.9%, fill
+       85.9%; ``--release`` from df3abc0: SIGNOFF PASS (30 passed), release 1.6; not signed off, since the line
+       refill misses 8 cycles above an L2 latency of 2 (listed)
      - +6.2 (sign-off)
      - 0.00
      - met, +6.2

@@ -11,22 +11,22 @@ one op per cycle. It is built flat in ASAP7 with 16 SRAM macros for 800 MHz at t
 *Run 26, the routed design after the timing ECO, fill not drawn (commit 3aceabe): macros grey, cells by unit (PC
 table orange, arbiter red, redirect brown, cache green, fill blue, decode purple, buffers pink, feedthrough cyan).*
 
-**Status: signed off.** `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit 3aceabe
-(run 26) rebuilt every stage to GDS, passed every own check and ended SIGNOFF PASS with 29 passed
-(`runs/run26_signoff.txt`): setup +6.2 ps at SS, hold +3.6 ps at FF, worst slew 316.9 ps against 320 ps, and the
-fill and op buses at 85.9% of their routed length on M5 to M7.
+**Status: not signed off.** The line refill target of 8 cycles is a listed miss (`signoff/pending`): the bench of
+db7b8bc measures 7.21 cycles a line at an L2 latency of 1 and 7.54 at 2, but 8.33 at 3, 9.04 at 5 and 11.04 at 9,
+because only two lines are in flight, one in the fill buffer and one in the prefetch buffer. Every other target is
+met on run 26. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit 3aceabe (run 26)
+rebuilt every stage to GDS, passed every own check and ended SIGNOFF PASS with 29 passed
+(`runs/run26_signoff.txt`), with the refill goal read from the bench's figure at an L2 latency of 1: setup +6.2 ps
+at SS, hold +3.6 ps at FF, worst slew 316.9 ps against 320 ps, and the fill and op buses at 85.9% of their routed
+length on M5 to M7.
 
 The RTL on main has the long turn (commit db7b8bc): a warp whose line was replaced by later writes of its set
 before it fetched it waits for a turn, and no line of its set is written while that turn lasts, so every warp that
 misses gets its line within the interface's bound B, however many warps share a set. Its layout reached the op
 bus's layer rule with commit ce89a4c: the global-route stage keeps the nets that timing repair splits off the buses
 on M5 to M7, and it lifts a bus box that does not fit whole in the runs of cells that have room
-(`runs/run24_25_op_bus_layers.rst`). `signoff run --release` on run 26's build from commit df3abc0 passes with
-30 (`runs/run26_release.txt`), and release 1.6 is run 26 (`doc/release.rst`).
-
-The line refill target of 8 cycles is met only for an L2 that sends a line's first beat within 2 cycles of the
-request word: the bench of db7b8bc measures 7.21 cycles a line at an L2 latency of 1, 7.54 at 2, 8.33 at 3, 9.04 at
-5 and 11.04 at 9, because only two lines are in flight.
+(`runs/run24_25_op_bus_layers.rst`). Release 1.6 is run 26 (`doc/release.rst`): `signoff run --release` on its
+build from commit df3abc0 passes with 30 (`runs/run26_release.txt`), and it carries the line refill miss.
 
 ## Targets and results
 
@@ -157,8 +157,8 @@ Open:
   back up (64 drivers in four rounds in run 23). At 100% of the endpoints it had not ended after 14 minutes, so a
   quarter is used, and run 26 keeps only 0.09% of utilization in hand (53.91% against 54%).
 - The line refill misses 8 cycles a line for an L2 whose first beat comes 3 or more cycles after the request
-  word (8.33 at 3). Meeting it there needs more lines in flight than the one fill buffer and one prefetch buffer
-  that requirement 2 names, so it is listed, not changed.
+  word (8.33 at 3), the row `line-refill` in `signoff/pending`. Meeting it there needs more lines in flight than
+  the one fill buffer and one prefetch buffer that requirement 2 names, so the RTL is not changed for it.
 - The long turn's bound is loose and its workloads are few. B (29,066 cycles at 31 warps and an L2 latency of 1) is
   about 16 times the worst wait measured in the one-set phases (1,853 cycles, bench of b1ad8fa). Lines are still
   lost there: the cold start with prefetch on ends 55 waits for 31 warps, and in the 4,000-cycle branching window
